@@ -1,0 +1,29 @@
+// ============================================================================
+// tmu_reset_sync.sv
+// Reset synchronizer, asynchronous assert
+// ============================================================================
+
+module tmu_reset_sync (
+  input  logic clk,
+  input  logic raw_rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+
+  always_ff @(posedge clk or negedge raw_rst_n) begin
+    if (!raw_rst_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // Scan bypass so that the chains control every reset
+  assign sync_rst_n = test_mode ? raw_rst_n : stage2;
+
+endmodule
