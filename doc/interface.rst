@@ -263,6 +263,9 @@ Address  Name        Type  Contents
 Every core register resets to zero on a core reset. CORE_RESET_SEEN is
 set by every core reset and cleared by a fabric reset or by software.
 CORE_READY is high while the core is out of reset and its sweep has ended.
+CORE_RESET_SEEN reads 1 if the fabric domain has seen the core in reset
+since its own reset ended or since software last cleared it, so after
+power-on it depends on which reset is released last.
 
 4.3 Commands
 ------------
@@ -341,8 +344,10 @@ DROPPED. ``cpl_ready`` never depends on ``res_ready`` or ``evt_ready``.
 
 The head advances over done positions, up to two a cycle, and clears
 their flags. A decrement that finds a count of zero leaves it at zero,
-adds one to the slice's byte in UNDERFLOW, and sends an UNDERFLOW event
-when the event queue has room.
+adds one to the slice's byte in UNDERFLOW. An UNDERFLOW event is sent
+when the event queue has room and the slice's byte has changed since the
+slice's last UNDERFLOW event, so several decrements at zero can give one
+event.
 
 5.3 Retirement
 --------------
@@ -364,7 +369,9 @@ The outcomes seen at the ports are these.
   gets INVALID every later one of that slice does too.
 - Every OK result of *d* has a position below *p*.
 - The event leaves after every position below *p* has been completed.
-- Events of retirement leave in increasing order of *p*.
+- Events of retirement leave in the order their requests reached the
+  merge, so their *p* never decreases. Two requests with no OK result
+  between them carry the same *p*.
 
 Software must not write descriptor *d* again until its event has arrived.
 A full event queue stops the head. At most four RETIRE commands can wait
@@ -404,10 +411,13 @@ effect at once, and release is synchronized to the domain's clock.
 While ``core_rst_n`` is low, ``hdr_ready``, ``cpl_ready``, ``res_valid``
 and ``evt_valid`` are low. A core reset alone clears every operation, the
 tracker, the retire requests and the event queue. After release the core
-sweeps its tables for 256 cycles, writing every way entry and descriptor
+sweeps its tables for about 270 cycles, writing every way entry and descriptor
 invalid and every count zero. During the sweep ``hdr_ready`` and
 ``cpl_ready`` stay low, CORE_READY is low and core registers answer with
-ERROR. After the sweep ``cpl_ready`` rises. Completions are dropped and
+ERROR. An access to a core register that is in flight when the core
+reset asserts ends with an ERROR response and has no effect, and the core
+takes no request until its sweep has ended. After the sweep ``cpl_ready``
+rises. Completions are dropped and
 counted until software sets ENABLE, and ``hdr_ready`` stays low until
 then. Software sets ENABLE once the DMA engine has returned or flushed
 every completion from before the reset.

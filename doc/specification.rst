@@ -102,7 +102,8 @@ C2 reads the flag as C2 will leave it.
 Each slice has one in-order service channel, fed by a per-slice arbiter
 from the completion path, the serializer (probes), and the register unit.
 The arbiter passes at most one operation a cycle to a slice, and only with
-a service credit. The slice starts with ``SERVICE_QUEUE`` (4) service
+a service credit. It serves its three sources in round-robin order, so a
+probe waits at most two other operations. The slice starts with ``SERVICE_QUEUE`` (4) service
 credits.
 
 2.6 Event queue
@@ -129,7 +130,8 @@ WAY_READ        one WAY_READ operation; the reply fills DATA1:DATA0
 DESC_WRITE      DESC_WR_LO with DATA1:DATA0, then DESC_WR_HI with DATA3:DATA2
 DESC_READ       DESC_RD_LO and DESC_RD_HI; the replies fill DATA3:DATA0
 COUNT_READ      one COUNT_READ operation
-RETIRE          marker slot reserved, then the retire request at T2
+RETIRE          marker slot reserved, then the retire request at T2; the
+                command completes once the request has left T2
 FORCE_COMPLETE  the handle enters the completion path ahead of C0's output
 TRACKER_READ    a tracker read in a merge cycle with no result, or after
                 16 cycles of waiting
@@ -174,7 +176,11 @@ is high; the top sends one only while it holds a credit. The credit
 output pulses for one cycle each time an entry leaves the queue. The
 slice presents ``out_valid`` and ``out_data`` from registers, and an
 entry leaves on a cycle where ``out_valid`` and ``out_ready`` are both
-high.
+high. ``out_ready`` is the one boundary signal used inside the slice
+without a second register (the input registers' clock-gate enables
+aside): it comes from a register in the top, which
+raises it only while its receive buffer can take a word in the next
+cycle whatever the current cycle brings.
 
 3.2 Pipeline
 ------------
@@ -246,7 +252,8 @@ order.
 
 After ``rst_n`` rises, the slice writes 256 buckets of every way, 256
 descriptors and 64 count words to zero, one of each a cycle, clears the
-valid registers, and then raises ``sweep_done``. It returns no credit
+valid registers, and then raises ``sweep_done``, 263 cycles after
+``rst_n`` rises. It returns no credit
 and starts nothing before that.
 
 4 Memories
@@ -265,7 +272,13 @@ event queue words   fakeram7_256x32      2      tmu_event_ram
 ==================  ===================  =====  ==============================
 
 Every macro input is driven from a register. The single-port macros read
-in the cycle after their enable and address are registered. The
+in the cycle after their enable and address are registered.
+
+The way count ``WAYS`` (3 to 5, planned 4) sets the ways per bucket and
+the way macros per slice. A way adds one 702 um2 macro and about 200
+cells, so it is chosen counting cells and macro area together against
+the planned size, and a miss in cell count corrects the planned size
+rather than the design. The
 fakeram models in the kit OR write data into the old word; the wrappers
 are written for a plain overwrite, which is what the macro does.
 
@@ -305,7 +318,9 @@ The modes are ``func`` and ``shift``. In ``shift`` both clocks run at
 10 ns and ``scan_en`` is high. Every functional register is a scan
 register. Chains never mix domains. Clock gates are ICG cells behind
 ``tmu_clock_gate``, one for each pipeline stage group and register bank,
-with SE on ``scan_en``.
+with SE on ``scan_en``. A gate's enable is also high while the
+synchronized reset is asserted, so every register behind it that has a
+reset value takes it. ``test_mode`` is high in shift and capture.
 
 6 Floorplan
 ===========
@@ -334,7 +349,9 @@ registers, hash and dispatch. The east strip holds the merge, the tracker
 (standing, pins west), the done flags and serializer, the event queue and
 the output registers. The AHB slave and crossing sit at the south edge.
 Headers and completions enter on the west edge, results and events leave
-on the east edge and the register port is on the south edge. The outline
+on the east edge and the register port, ``fabric_clk`` and
+``fabric_rst_n`` are on the south edge. ``core_clk`` enters at the middle
+of the north edge, beside ``core_rst_n`` and the scan ports. The outline
 is near 295 um by 384 um (1.3:1), fixed at RTL freeze from the measured
 slice. Signals use M1 to M7, clock trunks M6 and M7, and power M8 and M9.
 

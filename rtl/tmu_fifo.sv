@@ -36,7 +36,7 @@ module tmu_fifo #(
       if (pop) begin
         read_ptr <= (read_ptr == PTR_W'(DEPTH - 1)) ? '0 : read_ptr + 1'b1;
       end
-      count <= count + (push ? 1'b1 : 1'b0) - (pop ? 1'b1 : 1'b0);
+      count <= count + $bits(count)'(push) - $bits(count)'(pop);
     end
   end
 

@@ -1,0 +1,282 @@
+..
+   ===========================================================================
+   design_review.rst
+   Faults found in the architecture and their cover
+   ===========================================================================
+
+========================
+Sacele-TMU design review
+========================
+
+1 Review
+========
+
+The architecture of Sacele-TMU was reviewed before any design work,
+against the block's requirements alone, by reviewers who had no part in
+it. The review was made in passes that each hunted one kind of failure:
+ordinary operation at full rate, limits, errors and mode changes, and the
+budgets. A fault was recorded only when a concrete case could be worked
+through to the failure. Later work that changes the architecture is
+reviewed in the same way, and its rows are added here.
+
+Rows DR-1 to DR-14 are the faults of the first review. DR-15 and DR-16
+are two smaller points taken in with them. Rows from DR-17 on were found
+by working cases through the Sacele-TMU specification and the Sacele-TMU
+port interface as they now stand. Their fixes are not yet in those
+documents, and the row says what has to be added.
+
+A test or check is marked planned until it exists and has passed.
+
+2 Findings
+==========
+
+The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 34 18
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - The header fields added up to 200 bits on the 192-bit port, with a
+       32-bit protection key.
+     - serious
+     - The protection key is 24 bits in the header and in the descriptor,
+       so the header is 192 bits (Sacele-TMU port interface, sections 3.1
+       and 3.2).
+     - ``+test=tables`` and ``+test=cases``, field checks against the
+       reference model (planned)
+   * - DR-2
+     - A 280 um by 365 um top die cannot hold the 2x2 slice array
+       (2 x 162 + 10 = 334 um) and two 20 um strips (374 um). Strips cut
+       to 15 um would carry 320 to 440 wires on about 500 usable tracks.
+     - serious
+     - The outline follows from the measured slice, near 295 um by 384 um
+       at 1.3:1, fixed at RTL freeze (Sacele-TMU specification, section
+       6.2).
+     - ``scripts/check_targets.py`` (planned), first top placement record
+       in ``runs/`` with its congestion map (planned)
+   * - DR-3
+     - The head waited at a retire marker until no decrement for that
+       slice was in flight. At full rate a slice receives a decrement
+       every few cycles, so the wait never ends, the 2048 positions fill
+       and headers stop until the block drains.
+     - serious
+     - At the marker the serializer sends a count probe down the slice's
+       in-order service channel, behind every earlier decrement, and
+       writes RETIRED or BUSY from the count it reads (Sacele-TMU
+       specification, sections 2.3 to 2.5).
+     - ``+test=workload``, retires under load with the throughput figure
+       held (planned)
+   * - DR-4
+     - A retire request took a tracker position at the merge that T2
+       never reserved. With the tracker full, a second marker blocked the
+       slice output while the first waited for a count that could only
+       leave through it. An unreserved position could also reach
+       head + 2048 and overwrite the head's record.
+     - serious
+     - Markers wait in a 4-entry marker queue, whose slot the register
+       unit reserves before the request is sent (``ahb_hreadyout`` low
+       until one is free), and take no tracker position. Probe replies
+       return on the side bus (Sacele-TMU specification, sections 2.3 and
+       3.1, Sacele-TMU port interface, section 5.3).
+     - ``+test=tracker_full``, two retires on one slice with 2048
+       positions outstanding (planned)
+   * - DR-5
+     - The head could not see a marker, because only a tracker read would
+       show it and the single-port tracker is written every cycle at full
+       rate. Writing the marker also took a merge cycle, so every retire
+       cost one header.
+     - serious
+     - The marker queue holds slice, descriptor and tail position, and a
+       marker enters it in the same cycle as another slice's result
+       (Sacele-TMU specification, section 2.2).
+     - ``+test=workload`` (planned)
+   * - DR-6
+     - A decrement needed output space for a possible error event, so
+       ``cpl_ready`` fell while ``res_ready`` was held low. A DMA engine
+       that frees a job slot only on completion then deadlocks with the
+       block.
+     - serious
+     - Decrements and probes need no output space. A decrement at zero
+       adds to a per-slice count, which the top turns into an UNDERFLOW
+       event when the event queue has room (Sacele-TMU specification,
+       sections 3.1 and 3.2, Sacele-TMU port interface, section 5.2).
+     - ``+test=backpressure``, ``cpl_ready`` high while ``res_ready`` is
+       low (planned)
+   * - DR-7
+     - With four lookup credits a slice loses headers under uniformly
+       random keys. Five headers in a row to one slice (one run in 1,024)
+       stop in-order dispatch until a credit returns, and the balanced
+       workload never shows it.
+     - serious
+     - Each slice has an 8-entry lookup queue and as many credits, sized
+       from the credit round trip and the run lengths of random keys
+       (Sacele-TMU specification, sections 2.1 and 3.2).
+     - ``+test=random``, which prints its own rate (planned)
+   * - DR-8
+     - After a core reset alone, completions still held by the DMA engine
+       match new positions of the same index and generation, mark new
+       operations done and decrement the wrong descriptors.
+     - serious
+     - After the sweep ``hdr_ready`` stays low, and completions are
+       dropped and counted in DROPPED until software sets ENABLE once the
+       DMA engine has flushed. CORE_RESET_SEEN reports the reset
+       (Sacele-TMU port interface, sections 4.2 and 6).
+     - ``+test=core_reset``, old completions returned after the reset
+       (planned)
+   * - DR-9
+     - One lost completion stopped the head for good. After 2048 more
+       positions ``hdr_ready`` stayed low, with no way out but a core
+       reset.
+     - serious
+     - FORCE_COMPLETE completes one position by hand, and rejected
+       completions are counted in REJECTED (Sacele-TMU port interface,
+       sections 4.3 and 5.2).
+     - ``+test=lost_completion`` (planned)
+   * - DR-10
+     - A fabric reset during a core register read left a reply owed, and
+       the first access after the reset received the old reply.
+     - serious
+     - The core side takes no new request until the owed reply has come
+       back and been dropped, with ``ahb_hreadyout`` low meanwhile
+       (Sacele-TMU port interface, section 6).
+     - ``+test=fabric_reset``, reset during a COUNT_READ (planned)
+   * - DR-11
+     - An insertion budget of 250 ps in the slice and 300 ps above it
+       becomes 612 ps under the 1.113 slow-corner derate, over the 590 ps
+       limit.
+     - minor
+     - 235 ps in the slice and 295 ps from ``core_clk`` to the slice pins
+       underated, which is 590 ps at the slow corner with the derate
+       (Sacele-TMU specification, section 8.2).
+     - Insertion-delay script on the routed levels (planned)
+   * - DR-12
+     - An early clock-cell derate of 0.912 (0.95 x 0.96) took the looser
+       of the two readings of -4% on top of the sign-off OCV.
+     - minor
+     - 0.91, the tighter reading (Sacele-TMU specification, section 8.1).
+     - Constraint scripts and the ``sdc`` check of ``signoff`` (planned)
+   * - DR-13
+     - WAYS moves area (one 702 um2 macro a way) far more than cells
+       (about 200 a way), so tuning it to the cell count would change the
+       macro count and the outline.
+     - minor
+     - WAYS is set counting cells and macros together, 4 expected, which
+       gives the 16 way macros of the Sacele-TMU specification, section
+       4. A miss on the cell count corrects the planned size instead.
+     - First synthesis record in ``runs/`` (planned)
+   * - DR-14
+     - A drop split of 1.0% in the slice and 2.0% at the top left the top
+       short. At about 1.4 W/mm2 fed from the M9 straps the top reads over
+       2%, while a slice's own drop is a few tenths of a percent.
+     - minor
+     - 0.5% in the slice and 2.5% at the top, in the locked limits
+       (Sacele-TMU specification, section 7).
+     - ``ir`` check of ``signoff`` at each level (planned)
+   * - DR-15
+     - Gating every ready output with its domain's reset would hold
+       ``ahb_hreadyout`` low during a fabric reset, while AHB-Lite
+       requires every slave to drive it high in reset.
+     - minor
+     - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY while
+       ``fabric_rst_n`` is low (Sacele-TMU port interface, section 6).
+     - ``+test=fabric_reset`` (planned)
+   * - DR-16
+     - The port interface states the edge of ``res_valid``, so the
+       latency needs an exact count. From acceptance at edge *n* the
+       registers are T0 (*n*), T1, T2, S0 to S7, the receive buffer, the
+       merge register and the ``res_data`` register (*n* + 13), which
+       leaves 5 cycles of the 18-cycle limit for registers on long top
+       wires.
+     - minor
+     - 13 cycles, stated in the Sacele-TMU port interface, section 5.1.
+       The count holds only if the slice's lookup queue and the top's
+       receive buffer are themselves the boundary registers of
+       Sacele-TMU specification, section 3.1. A separate register on each
+       side gives *n* + 15. The specification has yet to say which.
+     - ``+test=latency`` (planned)
+   * - DR-17
+     - ``out_ready`` is registered in the top and again in the slice, so
+       the slice acts on a ready two edges old. After ``res_ready`` rises
+       with all four slices backlogged, the merge takes from slice 0 once
+       in four cycles. Its two-entry receive buffer fills at two edges,
+       and the slice sends two more results before it sees the ready
+       fall, which the buffer cannot hold.
+     - serious
+     - Not yet in the documents. ``out_ready`` is the one slice input
+       taken without a slice-side register, so the loop holds only the
+       top's register, which the two-entry buffer covers. The path from
+       that register to the slice's output FIFO takes the boundary split
+       of 60% top and 40% slice. To be stated in the Sacele-TMU
+       specification, section 3.1.
+     - ``+test=backpressure`` and ``+test=stress`` (planned)
+   * - DR-18
+     - Software writes ENABLE and ``core_rst_n`` falls while the request
+       is crossing. The core cannot acknowledge in reset, so
+       ``ahb_hreadyout`` stays low through the reset (for good if
+       ``core_clk`` is stopped) and the 256-cycle sweep. The core then
+       takes the waiting request as new and sets ENABLE before the DMA
+       engine has flushed, which is the case of DR-8.
+     - serious
+     - Not yet in the documents. The fabric side ends an access in
+       flight with an ERROR response once its synchronized CORE_READY
+       falls, and the core side takes a request only after its sweep has
+       ended and it has seen the request low. To be stated in the
+       Sacele-TMU port interface, section 6.
+     - ``+test=core_reset``, a register write in flight at the reset
+       (planned)
+   * - DR-19
+     - Two RETIRE commands on slices 0 and 1, issued while no header
+       passes, reach the merge with the same tail (say 100). Both events
+       carry position 100, so the port interface's rule that retirement
+       events leave in increasing order of *p* cannot hold, and a bench
+       written from it fails a correct design.
+     - minor
+     - Not yet in the documents. Retirement events leave in the order in
+       which their requests reached the merge, so *p* never decreases.
+       To be corrected in the Sacele-TMU port interface, section 5.3.
+     - ``+test=stress`` (planned)
+   * - DR-20
+     - With ``evt_ready`` low the event queue fills and the head stops,
+       yet completions for up to 2048 positions are still accepted. If
+       300 of them carry parity-correct handles that name a zero count in
+       slice 2, the slice's 8-bit underflow count wraps, and the top can
+       no longer send one UNDERFLOW event for each decrement as the port
+       interface promises.
+     - minor
+     - Not yet in the documents. UNDERFLOW events are merged. One event
+       is sent whenever a slice's count differs from its value at that
+       slice's last UNDERFLOW event, with the most recent descriptor, and
+       the UNDERFLOW register gives the number. To be stated in the
+       Sacele-TMU port interface, section 5.2.
+     - ``+test=lost_completion`` (planned)
+   * - DR-21
+     - A RETIRE write waits with ``ahb_hreadyout`` low for a marker slot,
+       which needs the event port to move, and for a lookup credit, which
+       needs ``res_ready``. If the agent that drains events or results
+       waits on the same AHB-Lite bus (a processor that empties the event
+       ring), the bus and the block wait on each other for good.
+     - minor
+     - No change to the design, because AHB-Lite offers only a wait or an
+       ERROR. Software keeps at most four RETIRE commands without their
+       events (Sacele-TMU port interface, section 5.3), and the result
+       and event consumers must not depend on the register port
+       (Sacele-TMU integration notes, section 9).
+     - ``+test=backpressure``, a RETIRE waiting on ``res_ready``
+       (planned)
+   * - DR-22
+     - Every register except the reset synchronizers clears on a clock
+       edge. A bank behind a clock gate whose enable is low in reset sees
+       no edge and keeps its power-up value, so a gated queue valid bit or
+       credit counter starts random.
+     - minor
+     - Not yet in the documents. Each clock gate is held open while its
+       domain's synchronized reset is asserted, or a register that needs
+       a reset value is left ungated. To be stated in the Sacele-TMU
+       specification, section 5.3.
+     - Four-state reset simulation (planned)

@@ -1,0 +1,282 @@
+..
+   ===========================================================================
+   integration.rst
+   Views, clocks, resets, power and rules for chip integration
+   ===========================================================================
+
+============================
+Sacele-TMU integration notes
+============================
+
+1 Design
+========
+
+Sacele-TMU is the protection-key tag-matching unit of the NIC's 800 Gb/s
+fabric port. It takes one header a cycle at 1.04 GHz, checks its key,
+rights, protection key and bounds, and returns a result with the host
+address and a completion handle. The DMA engine returns the handle as a
+completion, and software retires descriptors through an AHB-Lite register
+port. The ports, formats, registers and ordering rules are given in the
+Sacele-TMU port interface, and the structure behind them in the
+Sacele-TMU specification.
+
+The block is delivered as one hard macro, ``sacele_tmu``. It contains four
+copies of the hardened slice ``tmu_slice`` and 27 SRAM macros, and it is
+closed on ASAP7 at end of life (slow corner, 0.63 V, 100 C, with the
+long-life derates of the Sacele-TMU specification, section 8.1).
+
+2 Views
+=======
+
+Every view is built by ``make`` from a checkout and the installed tools.
+The RTL, synthesis and placement stages exist now. The clock tree,
+routing and view stages come later, and the paths given for their outputs
+are the ones those stages will write. Their targets stop with a message
+until then.
+
+The views and their places are these.
+
+=======================  ==========================================  ====================  ======
+View                     Path                                        Target                Now
+=======================  ==========================================  ====================  ======
+RTL                      ``rtl/``, top ``sacele_tmu``                committed             yes
+synthesized netlist      ``build/<level>/results/1_2_yosys.v``       ``slice-synth``,      yes
+                                                                     ``top-synth``
+placed database          ``build/<level>/results/3_2_place.odb``     ``slice-place``,      yes
+                                                                     ``top-place``
+final netlist            ``build/<level>/final.v``                   ``signoff``           later
+GDS                      ``build/<level>/final.gds``                 ``signoff``           later
+LEF abstract             ``build/<level>/final.lef``                 ``signoff``           later
+Liberty                  ``build/<level>/final_<corner>.lib``        ``signoff``           later
+SPEF                     ``build/<level>/final.spef``                ``signoff``           later
+SDC, one file per mode   ``flow/constraints/<level>.<mode>.sdc``     committed             later
+=======================  ==========================================  ====================  ======
+
+The level is ``tmu_slice`` or ``sacele_tmu``, the corner is SS, TT or FF,
+and the mode is ``func`` or ``shift``. Each SDC sources
+``flow/constraints/longlife.tcl``, which adds the long-life derates and
+transition limits. The slice's LEF and Liberty are used only inside the
+top. Figures that rest on the typical-only SRAM models are estimates.
+
+3 Ports and pin sides
+=====================
+
+The port groups, their edges and their budgets are these. A budget is
+the delay outside the block, counted from the mean arrival of the clock
+at the block's port registers, and it covers every port of its group
+(``hdr_ready`` has 380 ps, ``res_ready`` 520 ps).
+
+==========================================  ======  ==========  ================
+Group                                       Edge    Clock       Budget, in / out
+==========================================  ======  ==========  ================
+header, ``hdr_*``                           west    core_clk    380 ps
+completion, ``cpl_*``                       west    core_clk    430 ps
+result, ``res_*``                           east    core_clk    520 ps
+event, ``evt_*``                            east    core_clk    430 ps
+register port, ``ahb_*``                    south   fabric_clk  1.25 ns
+``core_clk``, ``core_rst_n``                north               asynchronous
+``fabric_clk``, ``fabric_rst_n``            south               asynchronous
+``scan_en``, ``test_mode``, ``scan_*``      north               3 ns in shift
+==========================================  ======  ==========  ================
+
+``core_clk`` enters at the middle of the north edge. Every input is
+timed with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 4 fF
+load. ``hdr_data`` and ``cpl_data`` land in skid buffers, and
+``res_ready`` and ``evt_ready`` reach the load enables of the output
+registers. Every stream output is driven from a register, but
+``hdr_ready``, ``cpl_ready``, ``res_valid`` and ``evt_valid`` also pass
+one gate from ``core_rst_n``, so they fall at once when the core reset
+is asserted.
+
+The register port decodes ``ahb_haddr[5:0]`` and takes word accesses
+only. HBURST, HPROT and HMASTLOCK are not ports, because a register
+slave does not use them. ``ahb_hsel`` comes from the fabric's decoder and
+``ahb_hreadyout`` goes to its response multiplexer.
+
+4 Clocks
+========
+
+The block has two clocks, and both run at 10 ns in scan shift.
+
+==========  ============  =====================  ==============================
+Clock       Functional    Source                 Sinks
+==========  ============  =====================  ==============================
+core_clk    960 ps        NIC core clock         slices, top datapath, macros
+fabric_clk  2.5 ns        AHB-Lite fabric clock  register slave and its side of
+                                                 the crossing
+==========  ============  =====================  ==============================
+
+The clocks are asynchronous. The only path between them is the register
+crossing, a four-phase request and acknowledge handshake whose data is
+held stable. The block's constraints bound those paths by a maximum
+delay instead of timing them, and the chip's constraints must declare no
+phase relation between the two clocks.
+
+The block's clock targets are these.
+
+=========================  ==================================================
+Item                       Value
+=========================  ==================================================
+insertion delay            590 ps at most, at the slow corner with derates
+                           (235 ps in a slice and 295 ps above it, underated)
+skew                       100 ps in each domain
+transition                 40 ps on clock nets, 90 ps on data nets
+uncertainty                30 ps setup, 10 ps hold
+=========================  ==================================================
+
+Because the port budgets count from the mean clock arrival at the port
+registers, the chip's clock tree takes the block's insertion delay as
+part of its own balance.
+
+5 Resets
+========
+
+Each domain has its own active-low reset. Assertion takes effect at once,
+and release passes a two-register synchronizer of the domain, which
+``test_mode`` bypasses. Every register except the synchronizers clears on
+a clock edge, so a reset must stay asserted until its domain's clock has
+had at least two rising edges, with the clock running.
+
+The effect of each reset is as follows.
+
+- A core reset clears every operation, the tracker, the retire requests
+  and the event queue. After release the core sweeps its tables for 256
+  cycles (about 250 ns), writing every way entry and descriptor invalid
+  and every count zero. CORE_READY then rises. ``hdr_ready`` stays low
+  until software sets ENABLE, and completions are dropped and counted in
+  DROPPED until then. RETIRE commands that had not yet sent their events
+  get none.
+- A fabric reset aborts the register access in flight and leaves the
+  core's streams running. ``ahb_hreadyout`` is high during the reset.
+
+The resets can be released in either order. At power-on both are
+asserted together with both clocks running.
+
+6 Software
+==========
+
+6.1 Start-up
+------------
+
+Software brings the block up in this order.
+
+1. Release ``fabric_rst_n`` and ``core_rst_n``.
+2. Read ID, which returns 0x544D5501.
+3. Poll STATUS until CORE_READY (bit 1) is set.
+4. Write 1 to STATUS bit 0 to clear CORE_RESET_SEEN.
+5. Load the descriptors, then the way entries that name them.
+6. Read STATUS. If CORE_RESET_SEEN is set, a core reset hit the load, and
+   software returns to step 3.
+7. Set ENABLE (CONTROL bit 0), once the DMA engine holds no completion
+   from before the last core reset.
+
+A descriptor is loaded by writing DATA0 to DATA3 and then COMMAND with
+op 3. A way entry is loaded by writing DATA0 and DATA1 and then COMMAND
+with op 1. The COMMAND word is::
+
+    command = op | way << 4 | slice << 8 | index << 12
+
+After a core reset alone, software makes the DMA engine return or flush
+every completion it holds, and then repeats the sequence from step 3.
+The sweep has cleared the tables.
+
+6.2 Hash
+--------
+
+Software places a key with the block's hash. The key is the job, virtual
+network and endpoint, 36 bits in all, and a key must sit in one way of
+its bucket only::
+
+    key    = (uint64_t)job << 20 | vnet << 16 | endpoint;
+    h      = (key ^ key >> 10 ^ key >> 20 ^ key >> 30) & 0x3ff;
+    slice  = h & 3;
+    bucket = h >> 2;
+
+6.3 Retirement and recovery
+---------------------------
+
+Software retires a descriptor with RETIRE (op 6) and waits for its event.
+RETIRED means the count was zero. BUSY means it was not, which points to
+a lost completion or an underflow. The descriptor must not be written
+again before its event has arrived.
+
+A completion lost by the DMA engine stops the head. Software reads the
+head position from POSITION bits 11:0, reads that position with
+TRACKER_READ, and completes it with FORCE_COMPLETE. The handle is rebuilt
+from the record::
+
+    handle  = position << 12 | slice << 10 | desc << 2 | kind << 1;
+    handle |= parity(handle);     /* XOR of bits 23:1 */
+
+7 Power
+=======
+
+The block has one supply net, VDD, and one ground net, VSS. Rails are on
+M1 and M2. Each slice has M5 and M6 straps, and the top has an M8 and M9
+mesh over the whole die that joins the slices' M6 straps. Signals use M1
+to M7 at the top, so M8 and M9 over the block carry only its power. The
+chip's grid connects to the block's M9 straps.
+
+The static drop limit is 3% per rail, split as 0.5% in a slice and 2.5%
+at the top. The block's drop is counted from its M9 straps, and the drop
+of the chip's grid down to them is the chip's.
+
+The drop analysis takes these macro powers.
+
+==================  =====  ======  =======
+Macro               Count  Each    Total
+==================  =====  ======  =======
+fakeram_256x64      16     3 mW    48 mW
+fakeram_256x128     4      5 mW    20 mW
+fakeregfile_64x64   4      3 mW    12 mW
+fakeram7_2048x39    1      6 mW    6 mW
+fakeram7_256x32     2      2 mW    4 mW
+==================  =====  ======  =======
+
+The macros take 90 mW in all. The logic's power comes from the
+sustained workload of the testbench and is not yet measured.
+
+8 Scan
+======
+
+Every functional register is a scan register, and chains never mix clock
+domains. Chains 0 to 15 run through the slices (slice *s*, chain *c* is
+chain 4\ *s*\ +\ *c*), chains 16 to 18 through the top's ``core_clk``
+registers and chain 19 through its ``fabric_clk`` registers. Clock gates
+open while ``scan_en`` is high, and SRAM inputs are registered.
+
+The modes set the test inputs as follows.
+
+=========  ===========  =============  =====================================
+Mode       ``scan_en``  ``test_mode``  Clocks
+=========  ===========  =============  =====================================
+func       0            0              core_clk 960 ps, fabric_clk 2.5 ns
+shift      1            1              both 10 ns
+=========  ===========  =============  =====================================
+
+``test_mode`` stays high through scan capture too, so that the tester
+drives the resets directly.
+
+9 Integrator's obligations
+==========================
+
+The block works as specified only if the chip provides the following.
+
+- ``core_clk`` and ``fabric_clk`` come from independent sources or are
+  constrained as asynchronous at the chip level.
+- Each clock runs while its reset is asserted.
+- ``scan_en`` and ``test_mode`` are held low in functional mode.
+- The DMA engine returns each handle unmodified and once, and after a
+  core reset it returns or flushes every earlier completion before
+  software sets ENABLE.
+- No descriptor is written again before its retirement event has
+  arrived.
+- Software keeps at most four RETIRE commands waiting for their events.
+  A fifth write holds ``ahb_hreadyout`` low.
+- The agents that take results and events do not depend on the register
+  port, because a RETIRE write waits for both ports to move.
+- ENABLE is cleared only when OCCUPANCY is zero, because completions are
+  dropped while it is clear and the head then stops until each open
+  position is completed by hand.
+- Software checks CORE_RESET_SEEN after each table load, because a core
+  reset between the DATA writes and COMMAND clears the data.
