@@ -1,0 +1,81 @@
+# ============================================================================
+# tmu_slice.toml
+# Slice sign-off configuration
+# ============================================================================
+
+include = "signoff/tmu_slice.limits.toml"
+design  = "designs/tmu_slice.json"
+
+[files]
+synth = "build/tmu_slice/1_synth.v"
+odb   = "build/tmu_slice/final.odb"
+gds   = "build/tmu_slice/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/tmu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/tmu_slice.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------------
+# The top owns 60% of the period on a boundary path and the slice 40%
+[[timing.port]]
+name       = "*"
+modes      = ["func"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 4.0
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# The top's own macros, for the bench that tests the slice in place
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Own bench
+# ----------------------------------------------------------------------------
+[[extra_bench]]
+top       = "tmu_slice_tb"
+files     = ["tb/tmu_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=basic", "+test=counts", "+test=backpressure", "+test=reset +verilator+rand+reset+2", "+test=random +seed=1"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"
