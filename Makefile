@@ -1,0 +1,89 @@
+# ============================================================================
+# Makefile
+# Bench, flow stages, sign-off and target checks
+# ============================================================================
+
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 8
+PYTHON       ?= python3
+
+TOP   = sacele_tmu
+SLICE = tmu_slice
+
+.DEFAULT_GOAL := test
+
+# Synthesis, floorplan and placement of both levels
+-include flow/flow.mk
+
+.PHONY: test model synth floorplan place early early-slice early-top check check-top ci signoff
+.PHONY: route-slice route-top views-slice gds-slice gds-top
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+test:
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench
+
+model:
+	$(MAKE) -C model
+
+# ----------------------------------------------------------------------------
+# Flow stages
+# ----------------------------------------------------------------------------
+synth: slice-synth top-synth
+
+floorplan: slice-floorplan top-floorplan
+
+place: slice-place top-place
+
+# ----------------------------------------------------------------------------
+# Early sign-off
+# ----------------------------------------------------------------------------
+# The slice is judged on its placed database, the top on its netlist
+SLICE_PLACED ?= build/$(SLICE)/results/3_2_place.odb
+TOP_NETLIST  ?= build/$(TOP)/results/1_2_yosys.v
+
+early: early-slice early-top
+
+early-slice: slice-place
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(SLICE).toml --early $(SLICE_PLACED)
+
+early-top: top-synth
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --early $(TOP_NETLIST)
+
+# ----------------------------------------------------------------------------
+# Floorplan and scan targets
+# ----------------------------------------------------------------------------
+TOP_PLACED ?= build/$(TOP)/results/3_2_place.odb
+
+check: slice-place
+	$(PYTHON) scripts/check_targets.py $(SLICE) $(SLICE_PLACED)
+
+check-top: top-place
+	$(PYTHON) scripts/check_targets.py $(TOP) $(TOP_PLACED)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# Every step runs, so that one landing shows all that fails
+CI_STEPS = test slice-place early check
+
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "ci failed:$$failed"; exit 1; fi; \
+	echo "ci passed: $(CI_STEPS)"
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+route-slice route-top views-slice gds-slice gds-top:
+	@echo "$@: not implemented yet" >&2
+	@exit 1
+
+signoff: gds-slice views-slice gds-top
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(SLICE).toml
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml

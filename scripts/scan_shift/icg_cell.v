@@ -1,0 +1,23 @@
+// ============================================================================
+// icg_cell.v
+// Clock gate template, renamed for each gate size
+// ============================================================================
+
+// Latch open while CLK is low, loading ENA or SE, ANDed with CLK
+module ICG_CELL (GCLK, ENA, SE, CLK);
+  output GCLK;
+  input  ENA;
+  input  SE;
+  input  CLK;
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

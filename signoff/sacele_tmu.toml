@@ -1,0 +1,96 @@
+# ============================================================================
+# sacele_tmu.toml
+# Top-level sign-off configuration
+# ============================================================================
+
+include  = "signoff/sacele_tmu.limits.toml"
+design   = "design.json"
+patience = 3
+
+# Where the slice's abstract and timing views are read from
+[vars]
+slice_views = "build/tmu_slice"
+
+[files]
+synth = "build/sacele_tmu/1_synth.v"
+odb   = "build/sacele_tmu/final.odb"
+gds   = "build/sacele_tmu/final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/sacele_tmu.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/sacele_tmu.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Hardened slice and macros
+# ----------------------------------------------------------------------------
+[[macro]]
+name = "tmu_slice"
+lef  = "$slice_views/tmu_slice.lef"
+gds  = "build/tmu_slice/final.gds"
+lib  = { slow = "$slice_views/tmu_slice_slow.lib", typical = "$slice_views/tmu_slice_typical.lib", fast = "$slice_views/tmu_slice_fast.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# ----------------------------------------------------------------------------
+# Clock and reset crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "fabric_rst_n"]
+modes  = ["func"]
+reason = "each asynchronous reset is released through the two-register synchronizer of its domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_fabric.request"]
+reason = "register access request level from the fabric side into the core side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc_core.acknowledge"]
+reason = "register access acknowledge level from the core side back to the fabric side"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_fabric.request_payload"]
+reason = "access address and write data, held from before the request rises until the acknowledge has fallen"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc_core.acknowledge_payload"]
+reason = "read data and error flag, held from before the acknowledge rises until the request has fallen"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_ready"]
+reason = "core ready level, which gives CORE_READY and sets CORE_RESET_SEEN in the fabric domain"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched after synthesis"

@@ -1,0 +1,978 @@
+// ============================================================================
+// tb_tests.sv
+// Runs of the testbench
+// ============================================================================
+
+  // --------------------------------------------------------------------------
+  // Helpers shared by the runs
+  // --------------------------------------------------------------------------
+  function automatic logic [191:0] custom_header(input logic [35:0] key, input logic [3:0] kind,
+                                                 input logic [23:0] pkey, input logic [63:0] offset,
+                                                 input logic [31:0] length);
+    logic [191:0] h;
+    h = {next_tag, kind, key, pkey, offset, length};
+    next_tag++;
+    return h;
+  endfunction
+
+  // A free way for a new key of slice s; returns the bucket, or -1
+  function automatic int free_bucket(input int s, output int way);
+    int b;
+    for (int tries = 0; tries < 64; tries++) begin
+      b = int'($urandom_range(255));
+      for (int w = 0; w < 4; w++)
+        if (!way_m[s][b][w][63] && !(pend_on[s] && pend_kind[s] == 1 && pend_index[s] == b)) begin
+          way = w;
+          return b;
+        end
+    end
+    way = 0;
+    return -1;
+  endfunction
+
+  // Loads one key that names descriptor d of slice s
+  task automatic add_key(input int s, input int d, output logic [35:0] key);
+    int b;
+    int w;
+    b   = free_bucket(s, w);
+    key = make_key(s, b);
+    write_way(s, b, w, {1'b1, 19'd0, 8'(d), key});
+  endtask
+
+  // A RETIRE that runs beside the caller
+  bit async_done = 1'b0;
+  int async_slice;
+  int async_desc;
+
+  task automatic retire_async();
+    retire(async_slice, async_desc);
+    async_done = 1'b1;
+  endtask
+
+  task automatic wait_results(input int limit);
+    longint start;
+    start = cycle;
+    while ((gen_left > 0 || expected_results() != 0 || hdr_q.size() != 0 || hdr_valid) && cycle - start < limit)
+      @(posedge core_clk);
+    if (gen_left > 0 || expected_results() != 0 || hdr_q.size() != 0 || hdr_valid)
+      fail($sformatf("%0d results still missing after %0d cycles", expected_results(), limit));
+  endtask
+
+  task automatic wait_completions(input int limit);
+    longint start;
+    start = cycle;
+    while ((cpl_plan.size() != 0 || cpl_valid) && cycle - start < limit)
+      @(posedge core_clk);
+    if (cpl_plan.size() != 0 || cpl_valid)
+      fail($sformatf("%0d completions not taken after %0d cycles", cpl_plan.size(), limit));
+    core_cycles(32);
+  endtask
+
+  task automatic stop_traffic_and_check();
+    gen_left      = 0;
+    res_ready_pct = 100;
+    evt_ready_pct = 100;
+    cpl_auto      = 1'b1;
+    release_held(200);
+    drain(40000);
+    check_all_registers();
+  endtask
+
+  // Headers accepted per 1000 cycles over a window
+  task automatic measure_rate(input int window, output real rate);
+    longint start_cycle;
+    longint start_count;
+    start_cycle = cycle;
+    start_count = hdr_count;
+    core_cycles(window);
+    rate = real'(hdr_count - start_count) * 1000.0 / real'(cycle - start_cycle);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // workload: balanced keys, a header every cycle, retires under load
+  // --------------------------------------------------------------------------
+  task automatic test_workload();
+    real    rate;
+    int     d;
+    longint start_cycle;
+    longint start_count;
+
+    bring_up();
+    load_tables(12, 40);
+    gen_mode      = 0;
+    gen_error_pct = 8;
+    cpl_min       = 16;
+    cpl_max       = 200;
+    gen_left      = 1 << 30;
+    core_cycles(300);
+
+    start_cycle = cycle;
+    start_count = hdr_count;
+    for (int s = 0; s < 4; s++) begin
+      core_cycles(400);
+      d = int'($urandom_range(descs_used[s] - 1));
+      retire(s, d);
+      wait_retires(4000);
+      write_desc(s, d, random_desc(1'b1));
+    end
+    while (cycle - start_cycle < 6000)
+      @(posedge core_clk);
+    rate = real'(hdr_count - start_count) * 1000.0 / real'(cycle - start_cycle);
+    $display("FIGURE headers_per_kcycle %0.1f", rate);
+    if (rate < 990.0)
+      fail($sformatf("throughput under load %0.1f headers per 1000 cycles", rate));
+
+    stop_traffic_and_check();
+    for (int s = 0; s < 4; s++)
+      check_count(s, int'($urandom_range(descs_used[s] - 1)));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // random: uniformly random slices
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    real rate;
+    bring_up();
+    load_tables(12, 40);
+    gen_mode      = 1;
+    gen_error_pct = 10;
+    cpl_min       = 16;
+    cpl_max       = 200;
+    gen_left      = 1 << 30;
+    core_cycles(300);
+    measure_rate(5000, rate);
+    $display("FIGURE random_headers_per_kcycle %0.1f", rate);
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // latency: one header at a time
+  // --------------------------------------------------------------------------
+  task automatic test_latency();
+    bring_up();
+    load_tables(4, 8);
+    latency_check = 1'b1;
+    latency_worst = 0;
+    for (int i = 0; i < 16; i++) begin
+      hdr_q.push_back(make_header(i % 4, (i % 5 == 4) ? 1 : 0));
+      wait_results(200);
+      if (latency_seen != LATENCY)
+        fail($sformatf("latency %0d cycles from header accepted to res_valid, expected %0d", latency_seen, LATENCY));
+      wait_completions(400);
+    end
+    latency_check = 1'b0;
+    $display("FIGURE latency_cycles %0d", latency_worst);
+    if (latency_worst > LATENCY_MAX)
+      fail($sformatf("latency %0d over the limit of %0d", latency_worst, LATENCY_MAX));
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tables: loading, read-back, status codes, counts, tracker, errors
+  // --------------------------------------------------------------------------
+  task automatic error_access(input bit write, input logic [5:0] addr, input logic [2:0] size);
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    ahb_transfer(write, addr, 32'hDEAD_BEEF, size, unused, error, aborted, waits);
+    if (!error)
+      fail($sformatf("AHB %s %02h size %0d: OKAY, expected ERROR", write ? "write" : "read", addr, size));
+  endtask
+
+  task automatic idle_transfer(input logic [1:0] trans);
+    @(posedge fabric_clk);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= trans;
+    ahb_haddr  <= REG_DATA0;
+    ahb_hwrite <= 1'b1;
+    @(posedge fabric_clk);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwrite <= 1'b0;
+    @(posedge fabric_clk);
+  endtask
+
+  task automatic test_tables();
+    logic [127:0] desc;
+    logic [35:0]  key_get;
+    logic [35:0]  key_put;
+    logic [35:0]  key_off;
+    logic [35:0]  key_wide;
+    logic [35:0]  key_dead;
+    logic [35:0]  key_hidden;
+    logic [23:0]  pkey;
+    logic [23:0]  second;
+    int           b;
+    int           w;
+    int           s;
+
+    bring_up();
+
+    // Fabric registers and plain storage
+    reg_check(REG_ID);
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID);
+    idle_transfer(2'b00);
+    idle_transfer(2'b01);
+    for (int i = 0; i < 4; i++)
+      reg_write(REG_DATA0 + 6'(4 * i), $urandom);
+    check_data(4);
+    reg_check(REG_COMMAND);
+    reg_write(REG_REJECTED, 32'hFFFF_FFFF);
+    reg_write(REG_POSITION, 32'hFFFF_FFFF);
+    reg_write(REG_EVENTS, 32'hFFFF_FFFF);
+    reg_write(REG_UNDERFLOW, 32'hFFFF_FFFF);
+    check_all_registers();
+
+    // Swept tables read as zero
+    for (int i = 0; i < 4; i++) begin
+      check_way(i, int'($urandom_range(255)), i);
+      check_desc(i, int'($urandom_range(255)));
+      check_count(i, int'($urandom_range(255)));
+    end
+
+    // Load and read back
+    load_tables(8, 20);
+    for (s = 0; s < 4; s++) begin
+      for (int d = 0; d < 8; d++)
+        check_desc(s, d);
+      foreach (keys_m[s][k]) begin
+        b = int'(key_hash(keys_m[s][k]) >> 2);
+        for (w = 0; w < 4; w++)
+          if (way_m[s][b][w][35:0] == keys_m[s][k])
+            check_way(s, b, w);
+      end
+    end
+
+    // Reserved bits keep what was written
+    b = free_bucket(1, w);
+    write_way(1, b, w, {1'b0, 19'h5A5A5, 8'd3, make_key(1, b)});
+    check_way(1, b, w);
+    desc    = random_desc(1'b0);
+    desc[0] = 1'b1;
+    write_desc(2, 200, desc);
+    check_desc(2, 200);
+
+    // One descriptor of every kind on every slice
+    cpl_auto = 1'b0;
+    for (s = 0; s < 4; s++) begin
+      pkey = 24'($urandom);
+      desc = {64'h0000_1234_0000_0000 + 64'(s), 32'h0000_1000, pkey, 4'hA, 1'b1, 1'b0, 1'b1, 1'b0};
+      write_desc(s, 16, desc);
+      desc[3:2] = 2'b01;
+      write_desc(s, 17, desc);
+      desc[3:2] = 2'b11;
+      desc[1]   = 1'b0;
+      write_desc(s, 18, desc);
+      desc[1]       = 1'b1;
+      desc[127:64]  = 64'hFFFF_FFFF_FFFF_FF00;
+      desc[63:32]   = 32'hFFFF_FFFF;
+      write_desc(s, 19, desc);
+      add_key(s, 16, key_get);
+      add_key(s, 17, key_put);
+      add_key(s, 18, key_dead);
+      add_key(s, 19, key_wide);
+      key_off = make_key(s, 3);
+      b = free_bucket(s, w);
+      key_hidden = make_key(s, b);
+      write_way(s, b, w, {1'b0, 19'd0, 8'd16, key_hidden});
+
+      hdr_q.push_back(custom_header(key_get,    4'd1, pkey, 64'd0,     32'd16));     // OK
+      hdr_q.push_back(custom_header(key_get,    4'd1, pkey, 64'h0F00,  32'h100));    // OK at the window end
+      hdr_q.push_back(custom_header(key_get,    4'd1, pkey, 64'h0F00,  32'h101));    // BOUNDS by one
+      hdr_q.push_back(custom_header(key_get,    4'd2, pkey, 64'd0,     32'd16));     // RIGHTS, put
+      hdr_q.push_back(custom_header(key_put,    4'd1, pkey, 64'd0,     32'd16));     // RIGHTS, get
+      hdr_q.push_back(custom_header(key_put,    4'd2, pkey, 64'h10,    32'd16));     // OK
+      hdr_q.push_back(custom_header(key_put,    4'd2, ~pkey, 64'h10,   32'd16));     // KEY
+      hdr_q.push_back(custom_header(key_put,    4'd1, ~pkey, 64'h10,   32'd16));     // RIGHTS before KEY
+      hdr_q.push_back(custom_header(key_get,    4'd1, ~pkey, 64'h2000, 32'd16));     // KEY before BOUNDS
+      hdr_q.push_back(custom_header(key_dead,   4'd1, ~pkey, 64'h0,    32'd16));     // INVALID first
+      hdr_q.push_back(custom_header(key_off,    4'd1, pkey, 64'h0,     32'd16));     // MISS
+      hdr_q.push_back(custom_header(key_hidden, 4'd1, pkey, 64'h0,     32'd16));     // MISS, entry not valid
+      hdr_q.push_back(custom_header(key_off,    4'd0, pkey, 64'h0,     32'd16));     // KIND before MISS
+      hdr_q.push_back(custom_header(key_get,    4'd3, pkey, 64'h0,     32'd16));     // KIND
+      hdr_q.push_back(custom_header(key_get,    4'd15, pkey, 64'h0,    32'd16));     // KIND
+      hdr_q.push_back(custom_header(key_wide,   4'd2, pkey, 64'h1000,  32'hFFFF_E000)); // OK, address wraps
+      hdr_q.push_back(custom_header(key_wide,   4'd2, pkey, 64'hFFFF_FFFF_FFFF_FFFF, 32'd2)); // BOUNDS, 65-bit sum
+      hdr_q.push_back(custom_header(key_wide,   4'd1, pkey, 64'h1_0000_0000, 32'd0)); // BOUNDS, offset alone
+      wait_results(2000);
+    end
+    gen_error_pct = 15;
+    gen_left      = 200;
+    wait_results(4000);
+
+    // Counts with every completion held
+    for (s = 0; s < 4; s++) begin
+      check_count(s, 16);
+      check_count(s, 17);
+      check_count(s, 19);
+      for (int d = 0; d < 8; d++)
+        check_count(s, d);
+    end
+    reg_check(REG_POSITION);
+    reg_check(REG_OCCUPANCY);
+
+    // Tracker records, done flags and the window
+    second = held_q[1];
+    held_q.delete(1);
+    plan_completion(second, 1);
+    wait_completions(200);
+    settle();
+    check_tracker(head_abs[11:0]);
+    check_tracker(second[23:12]);
+    check_tracker(tail_abs[11:0] - 12'd1);
+    run_command(OP_TRACKER_READ, 0, 0, int'(tail_abs[11:0] + 12'd300));
+    data_known[0] = '0;
+    data_known[1][6:0] = '0;
+    check_data(2);
+    release_held(300);
+    wait_completions(2000);
+    settle();
+    check_tracker(tail_abs[11:0] - 12'd2);
+    for (s = 0; s < 4; s++)
+      check_count(s, 16);
+    reg_check(REG_POSITION);
+    reg_check(REG_OCCUPANCY);
+
+    // ERROR responses
+    reg_write(REG_DATA0, 32'h1357_9BDF);
+    for (int size = 0; size < 8; size++)
+      if (size != 2) begin
+        error_access(1'b0, REG_ID, 3'(size));
+        error_access(1'b1, REG_DATA0, 3'(size));
+      end
+    error_access(1'b0, 6'h01, 3'd2);
+    error_access(1'b0, 6'h02, 3'd2);
+    error_access(1'b1, 6'h13, 3'd2);
+    error_access(1'b1, 6'h12, 3'd2);
+    error_access(1'b0, 6'h38, 3'd2);
+    error_access(1'b1, 6'h3C, 3'd2);
+    check_data(1);
+    reg_write(REG_DATA0, 32'hFFFF_FFFF);
+    reg_write(REG_DATA0 + 6'h4, 32'hFFFF_FFFF);
+    b = int'(key_hash(keys_m[0][0]) >> 2);
+    for (int op = 0; op < 16; op++)
+      if (op == 0 || op > 8)
+        bad_command(command_word(4'(op), 0, 0, b));
+    for (int way = 4; way < 8; way++) begin
+      bad_command(command_word(OP_WAY_WRITE, way, 0, b));
+      bad_command(command_word(OP_WAY_READ, way, 1, b));
+    end
+    check_data(2);
+    for (w = 0; w < 4; w++)
+      check_way(0, b, w);
+
+    // A descriptor that was never used retires at once
+    retire(3, 150);
+    wait_retires(2000);
+    check_desc(3, 150);
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // core_reset: core reset alone in mid-traffic
+  // --------------------------------------------------------------------------
+  task automatic test_core_reset();
+    logic [23:0] old_handles[$];
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    int          b;
+    int          w;
+
+    bring_up();
+    load_tables(8, 24);
+    gen_mode      = 0;
+    gen_gap_pct   = 10;
+    res_ready_pct = 80;
+    cpl_min       = 16;
+    cpl_max       = 300;
+    gen_left      = 1 << 30;
+    core_cycles(1500);
+    cpl_auto = 1'b0;
+    gen_gap_pct = 0;
+    core_cycles(200);
+
+    // A core register access in flight when the reset hits must still end.
+    fork
+      begin
+        ahb_transfer(1'b0, REG_DATA0, 32'd0, 3'd2, unused, error, aborted, waits);
+        if (aborted)
+          fail("core register access lost at core reset");
+      end
+      begin
+        repeat (2) @(posedge fabric_clk);
+        #0.9;
+        core_rst_n = 1'b0;
+      end
+    join
+    gen_left = 0;
+    foreach (cpl_plan[i])
+      old_handles.push_back(cpl_plan[i].handle);
+    cpl_plan.delete();
+    while (held_q.size() != 0)
+      old_handles.push_back(held_q.pop_front());
+    keys_m[0].delete();
+    keys_m[1].delete();
+    keys_m[2].delete();
+    keys_m[3].delete();
+    reg_check(REG_ID);
+    reg_read(REG_STATUS, value);
+    if (value[1])
+      fail("CORE_READY high during the core reset");
+    core_cycles(24);
+
+    // Offers stand at the release: a header, a completion and an access.
+    if (!hdr_valid)
+      hdr_q.push_back(make_header(2, 1));
+    plan_completion(old_handles.pop_front(), 0);
+    core_cycles(2);
+    @(posedge core_clk);
+    #0.2;
+    core_rst_n = 1'b1;
+    reg_access(1'b0, REG_CONTROL, 32'd0, 1'b1, value);
+    reg_check(REG_ID);
+    reg_read(REG_STATUS, value);
+    if (value[1:0] != 2'b01)
+      fail($sformatf("STATUS %08h during the sweep, expected CORE_RESET_SEEN and not CORE_READY", value));
+    wait_core_ready(2000);
+
+    // Completions from before the reset are dropped and counted.
+    foreach (old_handles[i])
+      plan_completion(old_handles[i], 1 + i);
+    wait_completions(4000);
+    core_cycles(64);
+    check_all_registers();
+    reg_write(REG_STATUS, 32'h1);
+    reg_check(REG_STATUS);
+    for (int s = 0; s < 4; s++) begin
+      check_desc(s, int'($urandom_range(7)));
+      check_count(s, int'($urandom_range(7)));
+      b = int'($urandom_range(255));
+      w = int'($urandom_range(3));
+      check_way(s, b, w);
+    end
+
+    // Enable: the standing header now passes and misses.
+    reg_write(REG_CONTROL, 32'h1);
+    wait_results(500);
+    load_tables(8, 24);
+    cpl_auto    = 1'b1;
+    gen_left    = 1500;
+    gen_gap_pct = 5;
+    drain(20000);
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fabric_reset: fabric reset alone in mid-traffic and during a command
+  // --------------------------------------------------------------------------
+  task automatic fabric_reset_release();
+    @(posedge fabric_clk);
+    #0.3;
+    fabric_rst_n = 1'b1;
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit          error;
+    bit          aborted;
+    int          waits;
+    longint      count_before;
+
+    bring_up();
+    load_tables(8, 24);
+    gen_mode      = 0;
+    gen_gap_pct   = 5;
+    res_ready_pct = 90;
+    cpl_min       = 16;
+    cpl_max       = 200;
+    gen_left      = 1 << 30;
+    core_cycles(500);
+
+    // Reset with the bus idle
+    count_before = hdr_count;
+    #0.7;
+    fabric_rst_n = 1'b0;
+    repeat (8) @(posedge fabric_clk);
+    if (hdr_count == count_before)
+      fail("headers stopped during the fabric reset");
+    fabric_reset_release();
+    reg_check(REG_CONTROL);
+    reg_check(REG_STATUS);
+
+    // Reset during a COUNT_READ: the next access gets its own reply.
+    reg_write(REG_DATA0, 32'hABCD_1234);
+    reg_write(REG_DATA0 + 6'h8, 32'h2468_ACE0);
+    fork
+      begin
+        ahb_transfer(1'b1, REG_COMMAND, command_word(OP_COUNT_READ, 0, 1, 201), 3'd2, unused, error, aborted, waits);
+        if (!aborted)
+          fail("COUNT_READ finished before the fabric reset; the reset did not hit the access");
+      end
+      begin
+        repeat (3) @(posedge fabric_clk);
+        #0.9;
+        fabric_rst_n = 1'b0;
+      end
+    join
+    repeat (4) @(posedge fabric_clk);
+    fabric_reset_release();
+    reg_read(REG_DATA0 + 6'h8, value);
+    if (value != 32'h2468_ACE0)
+      fail($sformatf("first read after the fabric reset returned %08h, expected its own DATA2 %08h", value, 32'h2468_ACE0));
+    reg_read(REG_DATA0, value);
+    if (value != 32'hABCD_1234 && value != 32'hABCD_0000)
+      fail($sformatf("DATA0 %08h after an aborted COUNT_READ, expected ABCD1234 or ABCD0000", value));
+    data_m[0] = value;
+
+    // Reset during a core register read
+    reg_write(REG_DATA0 + 6'h4, 32'h1111_2222);
+    fork
+      begin
+        ahb_transfer(1'b0, REG_DATA0 + 6'h4, 32'd0, 3'd2, unused, error, aborted, waits);
+      end
+      begin
+        @(posedge fabric_clk);
+        @(posedge fabric_clk);
+        #0.6;
+        fabric_rst_n = 1'b0;
+      end
+    join
+    repeat (3) @(posedge fabric_clk);
+    fabric_reset_release();
+    reg_check(REG_DATA0 + 6'h8);
+    reg_check(REG_CONTROL);
+    reg_check(REG_STATUS);
+
+    // Commands still work, and the core streams went on.
+    reg_write(REG_DATA0, 32'h5555_AAAA);
+    check_count(1, 202);
+    check_desc(0, 1);
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // backpressure: results held while completions flow, events held
+  // --------------------------------------------------------------------------
+  task automatic test_backpressure();
+    longint count_before;
+    int     issued;
+    bit     stalled;
+
+    bring_up();
+    load_tables(8, 24);
+
+    // Completions keep flowing with res_ready low.
+    gen_mode = 0;
+    cpl_auto = 1'b0;
+    gen_left = 800;
+    wait_results(4000);
+    res_ready_pct = 0;
+    gen_left      = 1 << 30;
+    core_cycles(200);
+    release_held(600);
+    watch_cpl     = 1'b1;
+    cpl_low_worst = 0;
+    count_before  = hdr_count;
+    wait_completions(4000);
+    watch_cpl = 1'b0;
+    if (cpl_low_worst > 16)
+      fail($sformatf("cpl_ready low for %0d cycles while res_ready was low", cpl_low_worst));
+    core_cycles(100);
+    count_before = hdr_count;
+    core_cycles(100);
+    if (hdr_count != count_before)
+      fail("headers still accepted with results held for 900 cycles");
+    if (res_valid !== 1'b1)
+      fail("res_valid low with results held");
+
+    // Random result back-pressure
+    res_ready_pct = 30;
+    cpl_auto      = 1'b1;
+    core_cycles(2000);
+    gen_left      = 0;
+    drain(20000);
+
+    // Events held: the event queue fills and RETIRE writes stall.
+    evt_ready_pct = 0;
+    gen_left      = 1 << 30;
+    gen_gap_pct   = 20;
+    ahb_limit     = 1 << 30;
+    issued        = 0;
+    stalled       = 1'b0;
+    while (!stalled && issued < 300) begin
+      async_done  = 1'b0;
+      async_slice = issued % 4;
+      async_desc  = 100 + issued / 4;
+      fork
+        retire_async();
+      join_none
+      for (int i = 0; i < 400 && !async_done; i++)
+        @(posedge fabric_clk);
+      if (!async_done)
+        stalled = 1'b1;
+      else
+        issued++;
+    end
+    note($sformatf("%0d RETIRE writes completed with evt_ready low", issued));
+    if (!stalled)
+      fail("RETIRE writes never stalled with the event queue full");
+    if (issued < 256 + 4)
+      fail($sformatf("only %0d retirements held with evt_ready low, expected the 256-entry queue and 4 waiting", issued));
+    if (evt_count != 0 && evt_valid !== 1'b1)
+      fail("evt_valid low with events held");
+    evt_ready_pct = 50;
+    wait (async_done);
+    ahb_limit = 4000;
+    wait_retires(40000);
+    gen_gap_pct = 0;
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // tracker_full: every position outstanding
+  // --------------------------------------------------------------------------
+  task automatic test_tracker_full();
+    longint count_before;
+    longint ok_before;
+    int     rounds;
+
+    bring_up();
+    load_tables(8, 24);
+    gen_mode      = 0;
+    gen_error_pct = 0;
+    cpl_auto      = 1'b0;
+    ok_before     = ok_count;
+    gen_left      = 3000;
+
+    // Fill until the input stops
+    rounds = 0;
+    do begin
+      count_before = hdr_count;
+      core_cycles(200);
+      rounds++;
+    end while (hdr_count != count_before && rounds < 40);
+    if (ok_count - ok_before != TRACKER)
+      fail($sformatf("%0d OK results before hdr_ready fell, expected %0d", ok_count - ok_before, TRACKER));
+    if (hdr_ready)
+      fail("hdr_ready high with every position taken");
+    reg_check(REG_POSITION);
+    reg_check(REG_OCCUPANCY);
+    check_tracker(head_abs[11:0]);
+    check_tracker(tail_abs[11:0] - 12'd1);
+
+    // Two retires of one slice while full, then two more; a fifth waits.
+    retire(0, 0);
+    retire(0, 1);
+    retire(2, 120);
+    retire(3, 121);
+    async_done  = 1'b0;
+    async_slice = 1;
+    async_desc  = 122;
+    fork
+      retire_async();
+    join_none
+    repeat (400) @(posedge fabric_clk);
+    if (async_done)
+      fail("a fifth RETIRE completed while four waited for their events");
+
+    // Drain
+    cpl_auto = 1'b1;
+    release_held(1500);
+    wait (async_done);
+    wait_retires(20000);
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // lost_completion: a withheld completion, FORCE_COMPLETE, bad handles
+  // --------------------------------------------------------------------------
+  task automatic test_lost_completion();
+    logic [23:0] lost;
+    logic [23:0] first;
+    logic [23:0] moved;
+    logic [11:0] pos;
+    int          s;
+    int          d;
+
+    bring_up();
+    load_tables(8, 24);
+    gen_mode      = 0;
+    gen_error_pct = 5;
+    cpl_min       = 8;
+    cpl_max       = 120;
+
+    // One completion never comes; the head stops there.
+    withhold = 1;
+    gen_left = 600;
+    drain(20000);
+    lost = lost_q.pop_front();
+    pos  = lost[23:12];
+    s    = int'(lost[11:10]);
+    d    = int'(lost[9:2]);
+    if (head_abs[11:0] != pos)
+      fail("model head is not at the withheld position");
+    reg_check(REG_POSITION);
+    reg_check(REG_OCCUPANCY);
+    check_tracker(pos);
+    check_tracker(pos + 12'd1);
+    check_count(s, d);
+
+    // FORCE_COMPLETE recovers.
+    reg_write(REG_DATA0, {8'd0, lost});
+    run_command(OP_FORCE_COMPLETE, 0, 0, 0);
+    reg_check(REG_DATA0);
+    settle();
+    reg_check(REG_POSITION);
+    reg_check(REG_OCCUPANCY);
+    check_count(s, d);
+
+    // Repeated, stale and corrupted handles are rejected.
+    first = {12'd0, lost[11:0]};
+    plan_completion(lost, 1);
+    plan_completion(fix_parity(first), 2);
+    plan_completion(lost ^ 24'h000020, 3);
+    plan_completion(fix_parity(lost - 24'h100000), 4);
+    wait_completions(400);
+    reg_write(REG_DATA0, {8'd0, lost});
+    run_command(OP_FORCE_COMPLETE, 0, 0, 0);
+    reg_check(REG_DATA0);
+    reg_write(REG_DATA0, {8'd0, lost ^ 24'h000400});
+    run_command(OP_FORCE_COMPLETE, 0, 0, 0);
+    reg_check(REG_DATA0);
+    reg_check(REG_REJECTED);
+
+    // A parity-correct handle naming another descriptor
+    withhold = 1;
+    gen_left = 40;
+    wait_results(2000);
+    wait_completions(2000);
+    lost  = lost_q.pop_front();
+    s     = int'(lost[11:10]);
+    d     = int'(lost[9:2]);
+    moved = lost;
+    moved[9:2] = 8'd250;
+    moved = fix_parity(moved);
+    plan_completion(moved, 1);
+    drain(4000);
+    check_count(s, d);
+    check_count(s, 250);
+    reg_check(REG_UNDERFLOW);
+    reg_check(REG_POSITION);
+    retire(s, d);
+    wait_retires(2000);
+
+    // A completion and FORCE_COMPLETE of one position: exactly one is taken.
+    withhold = 1;
+    gen_left = 20;
+    wait_results(2000);
+    wait_completions(2000);
+    lost = lost_q.pop_front();
+    s    = int'(lost[11:10]);
+    d    = int'(lost[9:2]);
+    reg_write(REG_DATA0, {8'd0, lost});
+    fork
+      run_command(OP_FORCE_COMPLETE, 0, 0, 0);
+      begin
+        core_cycles(int'($urandom_range(1, 12)));
+        plan_completion(lost, 0);
+      end
+    join
+    data_known[0] = 32'hFFFF_FFFE;
+    wait_completions(400);
+    reg_check(REG_DATA0);
+    reg_check(REG_REJECTED);
+    check_count(s, d);
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // cases: directed lookups from the case file
+  // --------------------------------------------------------------------------
+  logic [383:0] cases [0:4095];
+  logic [71:0]  case_expect [logic [31:0]];
+  int           case_checked = 0;
+
+  function automatic void check_case(input logic [127:0] r);
+    logic [71:0] want;
+    if (!case_expect.exists(r[127:96]))
+      return;
+    want = case_expect[r[127:96]];
+    if (r[95:92] != want[67:64] || r[91:88] != want[71:68] || r[63:0] != want[63:0])
+      fail($sformatf("case tag %h: status %0d attr %h address %h, the case expects status %0d attr %h address %h",
+                     r[127:96], r[95:92], r[91:88], r[63:0], want[67:64], want[71:68], want[63:0]));
+    case_checked++;
+  endfunction
+
+  task automatic test_cases();
+    logic [7:0]   kind;
+    int           s;
+    int           headers;
+    logic [191:0] h;
+    logic [31:0]  tag;
+
+    for (int i = 0; i < 4096; i++)
+      cases[i] = {8'hEE, 376'd0};
+    $readmemh("tests/cases/lookups.hex", cases);
+    if (cases[0][383:376] == 8'hEE) begin
+      fail("tests/cases/lookups.hex is missing or empty");
+      return;
+    end
+
+    bring_up();
+    cpl_min = 8;
+    cpl_max = 100;
+    headers = 0;
+    for (int i = 0; i < 4096; i++) begin
+      kind = cases[i][383:376];
+      if (kind == 8'h00)
+        break;
+      s = int'(cases[i][329:328]);
+      case (kind)
+        8'h01: begin
+          wait_results(4000);
+          write_way(s, int'(cases[i][319:312]), int'(cases[i][322:320]), cases[i][63:0]);
+        end
+        8'h02: begin
+          wait_results(4000);
+          write_desc(s, int'(cases[i][319:312]), cases[i][127:0]);
+        end
+        8'h03: begin
+          h   = cases[i][191:0];
+          tag = next_tag;
+          next_tag++;
+          h[191:160] = tag;
+          case_expect[tag] = {cases[i][263:260], cases[i][259:256], cases[i][255:192]};
+          hdr_q.push_back(h);
+          headers++;
+        end
+        default: fail($sformatf("case record %0d has type %02h", i, kind));
+      endcase
+    end
+    wait_results(20000);
+    note($sformatf("%0d case headers, %0d compared with their expectations", headers, case_checked));
+    if (headers == 0)
+      fail("case file holds no header");
+    if (case_checked != headers)
+      fail($sformatf("%0d of %0d case results compared", case_checked, headers));
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // stress: random mix with random back-pressure
+  // --------------------------------------------------------------------------
+  longint stress_start;
+  int     stress_levels[5] = '{0, 20, 50, 90, 100};
+
+  task automatic stress_pressure();
+    while (cycle - stress_start < 9000) begin
+      core_cycles(int'($urandom_range(50, 300)));
+      res_ready_pct = stress_levels[$urandom_range(4)];
+      evt_ready_pct = stress_levels[$urandom_range(4)];
+      gen_mode      = int'($urandom_range(1));
+      gen_gap_pct   = int'($urandom_range(40));
+    end
+    res_ready_pct = 100;
+    evt_ready_pct = 100;
+  endtask
+
+  task automatic test_stress();
+    int          choice;
+    int          s;
+    int          d;
+    int          b;
+    int          w;
+    logic [35:0] key;
+    logic [23:0] handle;
+    int          retired_s[$];
+    int          retired_d[$];
+
+    bring_up();
+    load_tables(12, 32);
+    gen_mode      = 0;
+    gen_gap_pct   = 10;
+    gen_error_pct = 15;
+    cpl_min       = 4;
+    cpl_max       = 400;
+    cpl_gap_pct   = 10;
+    gen_left      = 1 << 30;
+    stress_start  = cycle;
+
+    fork
+      stress_pressure();
+    join_none
+
+    while (cycle - stress_start < 9000) begin
+      choice = int'($urandom_range(9));
+      s      = int'($urandom_range(3));
+      case (choice)
+        0: begin
+          reg_check(REG_ID);
+          reg_check(REG_STATUS);
+          reg_check(REG_CONTROL);
+          reg_check(REG_COMMAND);
+          check_data(4);
+        end
+        1: if (retire_q.size() < 3) begin
+          d = int'($urandom_range(descs_used[s] - 1));
+          if (!retiring[s][d]) begin
+            retire(s, d);
+            retired_s.push_back(s);
+            retired_d.push_back(d);
+          end
+        end
+        2: if (retired_s.size() != 0 && retired_evt[retired_s[0]][retired_d[0]]) begin
+          write_desc(retired_s[0], retired_d[0], random_desc(1'b1));
+          void'(retired_s.pop_front());
+          void'(retired_d.pop_front());
+        end
+        3: begin
+          b = free_bucket(s, w);
+          if (b >= 0) begin
+            key = make_key(s, b);
+            write_way(s, b, w, {1'b1, 19'd0, 8'($urandom_range(descs_used[s] - 1)), key});
+            keys_m[s].push_back(key);
+          end
+        end
+        4: if (lost_q.size() == 0 && withhold == 0)
+          withhold = 1;
+        5: if (lost_q.size() != 0) begin
+          reg_write(REG_DATA0, {8'd0, lost_q.pop_front()});
+          run_command(OP_FORCE_COMPLETE, 0, 0, 0);
+          reg_check(REG_DATA0);
+        end
+        6: begin
+          handle = 24'($urandom);
+          plan_completion(handle[0] == ^handle[23:1] ? handle ^ 24'h1 : handle, 0);
+          handle = fix_parity({head_abs[11:0] - 12'($urandom_range(200, 1000)), 12'($urandom)});
+          plan_completion(handle, 1);
+        end
+        7: check_count(s, 255 - int'($urandom_range(20)));
+        8: if (tail_abs != head_abs) begin
+          run_command(OP_TRACKER_READ, 0, 0, int'(head_abs[11:0]));
+          data_known[1][9:8] = 2'b00;
+          check_data(2);
+        end
+        default: begin
+          error_access(1'b0, 6'h38 + 6'(4 * int'($urandom_range(1))), 3'd2);
+          core_cycles(int'($urandom_range(200)));
+        end
+      endcase
+    end
+
+    while (lost_q.size() != 0 || withhold != 0) begin
+      if (withhold != 0)
+        core_cycles(20);
+      else begin
+        reg_write(REG_DATA0, {8'd0, lost_q.pop_front()});
+        run_command(OP_FORCE_COMPLETE, 0, 0, 0);
+        reg_check(REG_DATA0);
+      end
+    end
+    stop_traffic_and_check();
+  endtask
