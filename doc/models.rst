@@ -280,9 +280,9 @@ D      Stall cycles  Stall fraction  Per 1000 headers
 
 Six entries is the smallest depth that loses well under one header in a
 thousand. With a credit return one cycle later (*t* + 4) it still loses
-0.091 in a thousand, where five entries lose 0.850. ``LOOKUP_QUEUE`` can
-therefore be 6 instead of 8, which saves two 201-bit entries in each
-slice.
+0.091 in a thousand, where five entries lose 0.850. ``LOOKUP_QUEUE`` is
+therefore 6, which saves two 201-bit entries in each slice against the
+plan's 8.
 
 6 Reference model and cases
 ===========================

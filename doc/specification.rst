@@ -47,7 +47,9 @@ T2     tracker reservation and slice credit; the header drives the slice
 
 Dispatch is in order. A header leaves T2 when its slice has a lookup
 credit and the tracker has a free reservation. Each slice starts with
-``LOOKUP_QUEUE`` (8) lookup credits. A retire request from the register
+``LOOKUP_QUEUE`` (6) lookup credits. The depth comes from the dispatch
+model of the Sacele-TMU models, section 5: with uniformly random keys six
+entries lose 0.027 headers in a thousand, and five lose 0.27. A retire request from the register
 unit takes the T2 slot in a cycle when it has a credit for its slice, ahead
 of a waiting header. It needs no tracker reservation.
 
@@ -137,6 +139,12 @@ TRACKER_READ    a tracker read in a merge cycle with no result, or after
                 16 cycles of waiting
 ==============  =============================================================
 
+A write command (WAY_WRITE, DESC_WRITE) completes once every service
+credit of its slice has returned. The write has then left the service
+queue, and it reaches its memory before any later lookup-slot operation
+of that slice can, so a RETIRE or a header that follows the command sees
+the write.
+
 3 Slice
 =======
 
@@ -198,7 +206,7 @@ the pipeline stalls.
 =====  ======================================================================
 Stage  Work
 =====  ======================================================================
-S0     lookup queue (8) and service queue (4); slot choice
+S0     lookup queue (6) and service queue (4); slot choice
 S1     way macro address and enable from the S1 register; offset + length
 S2     four way reads, key compare, hit way; descriptor index registered
 S3     descriptor macro address from the S3 register; valid bit read from
@@ -217,13 +225,17 @@ together with every operation already in S1 to S6.
 3.3 Count stage
 ---------------
 
-Counts are 16 bits, four to a 64-bit regfile word, lane = descriptor bits
+Counts are 16 bits, four to a 64-bit regfile word (a count stays below
+2048 plus the service queue depth, because a position is freed before
+its decrement reaches the slice), lane = descriptor bits
 1:0, word = descriptor bits 7:2. The regfile read address comes from the
 S4 register and the write from the S6 register, with the lane's mask. A
 read and a write of one word at the same edge return the old word.
 The value used in S5 is the S6 register's if it holds the same
 descriptor, else the S7 copy's if it holds the same descriptor, else the
-regfile lane. The two 8-bit compares are made in S4 and registered. An
+regfile lane. The two 8-bit compares are made in S4 and registered, and a compare
+only counts when the operation in S5 or S6 writes a count (an OK lookup
+or a decrement). An
 OK lookup adds one. A decrement subtracts one, or leaves zero and counts
 an underflow. A probe and a COUNT_READ return the value.
 

@@ -14,7 +14,7 @@ package tmu_pkg;
   localparam int DESCRIPTORS   = 256;
   localparam int TRACKER_DEPTH = 2048;
   localparam int EVENT_DEPTH   = 256;
-  localparam int LOOKUP_QUEUE  = 8;
+  localparam int LOOKUP_QUEUE  = 6;
   localparam int SERVICE_QUEUE = 4;
   localparam int OUTPUT_FIFO   = 8;
   localparam int MARKER_QUEUE  = 4;
