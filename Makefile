@@ -15,6 +15,9 @@ SLICE = tmu_slice
 # Synthesis, floorplan and placement of both levels
 -include flow/flow.mk
 
+# Four-state reset and scan shift simulations
+include scripts/checks.mk
+
 .PHONY: test model synth floorplan place early early-slice early-top check check-top ci signoff
 .PHONY: route-slice route-top views-slice gds-slice gds-top
 

@@ -5,7 +5,6 @@
 # ============================================================================
 
 import argparse
-import gzip
 import os
 import random
 import re
@@ -107,7 +106,7 @@ def cell_models(netlists, work):
     # gates out, so they get a latch model of their own below.
     library = work / "cells.v"
     script = "".join(f"read_liberty -ignore_miss_func {path}; " for path in liberty)
-    script += f"write_verilog -noattr {library}"
+    script += f"opt_clean -purge; write_verilog -noattr {library}"
     if run(["yosys", "-q", "-p", script], work / "cells.log") != 0:
         raise CheckFailed(f"yosys could not build cell models (see {work / 'cells.log'})")
     modelled = set(re.findall(r"^module\s+(\S+)\(", library.read_text(), re.M))
@@ -117,9 +116,11 @@ def cell_models(netlists, work):
         if PHYSICAL_ONLY.match(name):
             extra.append(f"module {name};\nendmodule\n")
         elif CLOCK_GATE.match(name):
-            extra.append((HERE / "icg_cell.v").read_text().replace("ICG_CELL", name))
+            extra.append((ROOT / "scripts" / "xcheck" / "icg_cell.v").read_text().replace("ICG_CELL", name))
         elif name in MACROS:
-            source = MACROS[name].read_text()
+            # Memory contents play no part in a shift, so the slow wipe of
+            # the whole array on an unknown address is turned off
+            source = MACROS[name].read_text().replace("corrupt_mem_on_X_p = 1", "corrupt_mem_on_X_p = 0")
             extra.append(re.sub(r"^\s*specify.*?endspecify\s*$", "", source, flags=re.S | re.M))
         else:
             raise CheckFailed(f"no model for cell {name}")
@@ -161,6 +162,7 @@ def main():
     parser.add_argument("--slice-odb", type=Path, help="placed slice database, for the top")
     parser.add_argument("--slice-report", type=Path, help="the slice flow's scan_chains.txt, for the top")
     parser.add_argument("--netlist", type=Path, help="simulate this netlist instead of the database's")
+    parser.add_argument("--slice-netlist", type=Path, help="the slice model for the top, instead of its database's")
     parser.add_argument("--work", type=Path, default=ROOT / "build" / "scan_shift")
     args = parser.parse_args()
 
@@ -182,7 +184,7 @@ def main():
         block_table = work / "tmu_slice_chains.txt"
         slice_netlist = work / "tmu_slice.v"
         write_netlist(slice_odb, slice_netlist, block_table, None, work)
-        netlists.append(slice_netlist)
+        netlists.append(args.slice_netlist or slice_netlist)
         slice_lengths = read_flow_report(slice_report)
         for s in range(4):
             for c, length in slice_lengths.items():
@@ -258,6 +260,10 @@ def main():
             result = f"FAIL: {len(wrong)} wrong bits from cycle {length + wrong[0]}, {unknown} unknown"
         print(f"{chain:<6} {length:>6} {measured:>8}  {sense:<9} {result}")
 
+    for log in sorted(work.glob("*.log")):
+        for line in log.read_text().splitlines():
+            if line.startswith("note:"):
+                print(f"{log.stem}: {line}")
     print(f"scan shift {level}: {chains} chains, {cycles} cycles, {time.time() - start:.0f} s")
     if failures:
         raise CheckFailed(f"{failures} of {chains} chains wrong")

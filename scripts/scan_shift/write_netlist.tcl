@@ -31,7 +31,7 @@ if { [info exists ::env(SCAN_BLOCK_CHAINS)] && $::env(SCAN_BLOCK_CHAINS) ne "" }
 # with the inversions met on the way.
 proc chain_loads {net inversions depth} {
   set found {}
-  if { $depth > 16 } { return $found }
+  if { $depth > 256 } { return $found }
   foreach bterm [$net getBTerms] {
     if { [$bterm getIoType] eq "OUTPUT" && [regexp {^scan_out\[[0-9]+\]$} [$bterm getName]] } {
       lappend found [list port $bterm $inversions]
@@ -110,4 +110,15 @@ foreach bterm [$block getBTerms] {
   puts $table "$id $length $inversions"
 }
 close $table
+
+# A net that carries a port's name without being the port's net is joined to
+# the port by write_verilog, and shorts it.
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set namesake [$block findNet $name]
+  if { $namesake ne "NULL" && $namesake ne [$bterm getNet] } {
+    puts "note: net $name is not the net of port $name, so the netlist joins two drivers"
+  }
+}
+
 if { $errors } { puts "scan chains not traced: $errors"; exit 1 }

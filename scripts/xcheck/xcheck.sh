@@ -65,7 +65,8 @@ for ram in $rams; do
   grep -q 'mem\[addr_in\] <= wd_in;' "$work/$ram.v" || fail "write of $ram.v not recognized"
   models+=("$work/$ram.v")
 done
-models+=("$root/tb/models/fakeregfile_64x64.v" "$here/icg_model.v")
+sed 's/ICG_CELL/ICGx2_ASAP7_75t_L/' "$here/icg_cell.v" > "$work/icg_cell.v"
+models+=("$root/tb/models/fakeregfile_64x64.v" "$work/icg_cell.v")
 
 # ----------------------------------------------------------------------------
 # Compile

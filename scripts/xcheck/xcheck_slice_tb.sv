@@ -161,7 +161,7 @@ module xcheck_slice_tb;
   // Verdict
   // --------------------------------------------------------------------------
   initial begin
-    #5000;
+    #2000;
     $display("XCHECK ERROR: watchdog at %0.2f ns", $realtime);
     problems++;
     report();

@@ -207,7 +207,7 @@ module xcheck_top_tb;
     do begin
       ahb_access(1'b0, 6'h04, '0, value);
       polls++;
-    end while (value[1] !== 1'b1 && polls < 200);
+    end while (value[1] !== 1'b1 && polls < 100);
     if (value[1] !== 1'b1) begin
       $display("XCHECK ERROR: CORE_READY not seen after %0d STATUS reads", polls);
       problems++;
@@ -239,7 +239,7 @@ module xcheck_top_tb;
   // Verdict
   // --------------------------------------------------------------------------
   initial begin
-    #20000;
+    #3000;
     $display("XCHECK ERROR: watchdog at %0.2f ns", $realtime);
     problems++;
     report();

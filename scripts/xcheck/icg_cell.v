@@ -1,9 +1,11 @@
 // ============================================================================
 // icg_cell.v
-// Clock gate template, renamed for each gate size
+// Clock gate cell model, renamed for each gate size
 // ============================================================================
 
-// Latch open while CLK is low, loading ENA or SE, ANDed with CLK
+// The kit's own model uses a conditional edge path that Icarus refuses, so
+// the cell is modelled as its function: a latch open while CLK is low,
+// loading ENA or SE, ANDed with CLK.
 module ICG_CELL (GCLK, ENA, SE, CLK);
   output GCLK;
   input  ENA;
