@@ -344,10 +344,11 @@ DROPPED. ``cpl_ready`` never depends on ``res_ready`` or ``evt_ready``.
 
 The head advances over done positions, up to two a cycle, and clears
 their flags. A decrement that finds a count of zero leaves it at zero,
-adds one to the slice's byte in UNDERFLOW. An UNDERFLOW event is sent
-when the event queue has room and the slice's byte has changed since the
-slice's last UNDERFLOW event, so several decrements at zero can give one
-event.
+adds one to the slice's byte in UNDERFLOW, and gives one UNDERFLOW event
+when the event queue has room. Its desc field names a descriptor of that
+slice whose decrement found zero and has not had its event yet. If more
+than 255 such events of one slice wait for room at once, the byte wraps
+and 256 of them are lost.
 
 5.3 Retirement
 --------------
@@ -415,8 +416,11 @@ sweeps its tables for about 270 cycles, writing every way entry and descriptor
 invalid and every count zero. During the sweep ``hdr_ready`` and
 ``cpl_ready`` stay low, CORE_READY is low and core registers answer with
 ERROR. An access to a core register that is in flight when the core
-reset asserts ends with an ERROR response and has no effect, and the core
-takes no request until its sweep has ended. After the sweep ``cpl_ready``
+reset asserts ends with an ERROR response, and the core takes no request
+until its sweep has ended. An access whose reply reached the fabric side
+less than about two ``fabric_clk`` cycles before the reset's CORE_READY
+level did ends with OKAY instead. Its effect is undone by the reset in
+either case. After the sweep ``cpl_ready``
 rises. Completions are dropped and
 counted until software sets ENABLE, and ``hdr_ready`` stays low until
 then. Software sets ENABLE once the DMA engine has returned or flushed

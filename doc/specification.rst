@@ -49,9 +49,13 @@ Dispatch is in order. A header leaves T2 when its slice has a lookup
 credit and the tracker has a free reservation. Each slice starts with
 ``LOOKUP_QUEUE`` (6) lookup credits. The depth comes from the dispatch
 model of the Sacele-TMU models, section 5: with uniformly random keys six
-entries lose 0.027 headers in a thousand, and five lose 0.27. A retire request from the register
-unit takes the T2 slot in a cycle when it has a credit for its slice, ahead
-of a waiting header. It needs no tracker reservation.
+entries lose 0.027 headers in a thousand, and five lose 0.27. T2 drives two lookup buses, north for
+slices 0 and 2 and south for slices 1 and 3. A retire request from the
+register unit, holding a lookup credit for its slice, leaves T2 in a cycle
+when no header leaves or the header goes to the other bus, so both leave
+together and the retire costs no header slot. After it has waited 8
+cycles it takes the slot ahead of a header on its own bus. It needs no
+tracker reservation.
 
 2.2 Result merge
 ----------------
@@ -104,8 +108,11 @@ C2 reads the flag as C2 will leave it.
 Each slice has one in-order service channel, fed by a per-slice arbiter
 from the completion path, the serializer (probes), and the register unit.
 The arbiter passes at most one operation a cycle to a slice, and only with
-a service credit. It serves its three sources in round-robin order, so a
-probe waits at most two other operations. The slice starts with ``SERVICE_QUEUE`` (4) service
+a service credit. It serves its three sources in fixed priority: probes,
+then register operations, then decrements. A probe therefore waits for
+no other source, and decrements, which arrive at most one a cycle for all
+slices, take every cycle that the rare probes and register operations
+leave. The slice starts with ``SERVICE_QUEUE`` (4) service
 credits.
 
 2.6 Event queue

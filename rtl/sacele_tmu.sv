@@ -397,6 +397,7 @@ module sacele_tmu
   logic [SLICES-1:0] service_valid;
   logic [SVC_W-1:0]  service_op;
   logic [SLICES-1:0] service_grant;
+  logic [SLICES-1:0] service_drained;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_service
     tmu_service_arb u_arb (
@@ -414,7 +415,8 @@ module sacele_tmu
       .decrement_grant (decrement_grant[s]),
       .svc_credit      (svc_credit[s]),
       .svc_valid       (svc_valid[s]),
-      .svc_data        (svc_data[s])
+      .svc_data        (svc_data[s]),
+      .drained         (service_drained[s])
     );
   end
 
@@ -470,6 +472,7 @@ module sacele_tmu
     .service_valid      (service_valid),
     .service_op         (service_op),
     .service_grant      (service_grant),
+    .service_drained    (service_drained),
     .rsp_valid          (reply_valid),
     .rsp_data           (reply_data),
     .marker_slot_free   (marker_slot_free),

@@ -31,6 +31,7 @@ module tmu_core_regs
   output logic [SLICES-1:0]       service_valid,
   output logic [SVC_W-1:0]        service_op,
   input  logic [SLICES-1:0]       service_grant,
+  input  logic [SLICES-1:0]       service_drained,
   input  logic [SLICES-1:0]       rsp_valid,
   input  logic [RSP_W-1:0]        rsp_data [SLICES],
 
@@ -77,6 +78,7 @@ module tmu_core_regs
   typedef enum logic [3:0] {
     CMD_IDLE,
     CMD_SERVICE,
+    CMD_DRAIN,
     CMD_REPLY,
     CMD_RESERVE,
     CMD_RETIRE,
@@ -180,8 +182,15 @@ module tmu_core_regs
             end else if ((op == OP_DESC_WRITE) & !second_half) begin
               second_half <= 1'b1;
             end else begin
-              state <= CMD_DONE;
+              state <= CMD_DRAIN;
             end
+          end
+        end
+        // A table write completes only once it has left the service queue,
+        // so that a later RETIRE or header of the slice finds it done
+        CMD_DRAIN: begin
+          if (service_drained[slice]) begin
+            state <= CMD_DONE;
           end
         end
         CMD_REPLY: begin

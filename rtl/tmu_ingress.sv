@@ -120,24 +120,31 @@ module tmu_ingress
   // --------------------------------------------------------------------------
   // T2: credits, tracker reservation and the slice bus
   // --------------------------------------------------------------------------
-  logic [3:0]        credits [SLICES];
-  logic [SLICES-1:0] credit_returned;
-  logic [SLICES-1:0] has_credit;
-  logic [SLICES-1:0] sent;
-  logic [11:0]       reserved;
-  logic              returned;
-  logic [1:0]        retired;
-  logic [11:0]       reserved_base;
-  logic [11:0]       reserved_plus;
-  logic              reservation_free;
-  logic              retire_go;
-  logic [1:0]        target_slice;
-  logic [LK_W-1:0]   retire_word;
-  logic [LK_W-1:0]   bus_word;
-  logic              load_north;
-  logic              load_south;
-  logic              north_clk;
-  logic              south_clk;
+  localparam int CREDIT_W = $clog2(LOOKUP_QUEUE + 1);
+
+  logic [CREDIT_W-1:0] credits [SLICES];
+  logic [SLICES-1:0]   credit_returned;
+  logic [SLICES-1:0]   has_credit;
+  logic [SLICES-1:0]   sent;
+  logic [11:0]         reserved;
+  logic                returned;
+  logic [1:0]          retired;
+  logic [11:0]         reserved_base;
+  logic [11:0]         reserved_plus;
+  logic                reservation_free;
+  logic                header_ready;
+  logic                retire_ready;
+  logic                same_bus;
+  logic [3:0]          retire_wait;
+  logic                retire_overdue;
+  logic                retire_go;
+  logic [LK_W-1:0]     retire_word;
+  logic [LK_W-1:0]     north_word;
+  logic [LK_W-1:0]     south_word;
+  logic                load_north;
+  logic                load_south;
+  logic                north_clk;
+  logic                south_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -148,13 +155,13 @@ module tmu_ingress
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_credit
-    assign has_credit[s] = (credits[s] != 4'd0);
+    assign has_credit[s] = (credits[s] != '0);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credits[s] <= 4'(LOOKUP_QUEUE);
+        credits[s] <= CREDIT_W'(LOOKUP_QUEUE);
       end else begin
-        credits[s] <= credits[s] - {3'b000, sent[s]} + {3'b000, credit_returned[s]};
+        credits[s] <= credits[s] - CREDIT_W'(sent[s]) + CREDIT_W'(credit_returned[s]);
       end
     end
   end
@@ -162,11 +169,26 @@ module tmu_ingress
   // A count of 2048 sets bit 11 and closes the reservations
   assign reservation_free = !reserved[11];
 
-  // A retire request goes ahead of a waiting header
-  assign retire_go    = retire_valid & has_credit[retire_slice];
-  assign header_go    = t1_valid & has_credit[t1_slice] & reservation_free & !retire_go;
-  assign retire_taken = retire_go;
-  assign target_slice = retire_go ? retire_slice : t1_slice;
+  // A retire request leaves beside a header on the other bus, or in a cycle
+  // with no header. After eight cycles of waiting it goes ahead of a header
+  // on its own bus, so that retires cost no header slot at full rate.
+  assign header_ready   = t1_valid & has_credit[t1_slice] & reservation_free;
+  assign retire_ready   = retire_valid & has_credit[retire_slice];
+  assign same_bus       = (retire_slice[0] == t1_slice[0]);
+  assign retire_overdue = retire_wait[3];
+  assign retire_go      = retire_ready & (!header_ready | !same_bus | retire_overdue);
+  assign header_go      = header_ready & !(retire_go & same_bus);
+  assign retire_taken   = retire_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_wait <= '0;
+    end else if (!retire_valid | retire_go) begin
+      retire_wait <= '0;
+    end else if (!retire_overdue) begin
+      retire_wait <= retire_wait + 4'd1;
+    end
+  end
 
   always_comb begin
     retire_word = '0;
@@ -174,12 +196,13 @@ module tmu_ingress
     retire_word[LK_BUCKET_LSB +: 8] = retire_desc;
   end
 
-  assign bus_word = retire_go ? retire_word : t1_lookup;
-
   always_comb begin
     sent = '0;
-    if (retire_go | header_go) begin
-      sent[target_slice] = 1'b1;
+    if (header_go) begin
+      sent[t1_slice] = 1'b1;
+    end
+    if (retire_go) begin
+      sent[retire_slice] = 1'b1;
     end
   end
 
@@ -209,9 +232,11 @@ module tmu_ingress
     end
   end
 
-  // Slices 0 and 2 take the north copy, slices 1 and 3 the south copy
-  assign load_north = (retire_go | header_go) & !target_slice[0];
-  assign load_south = (retire_go | header_go) & target_slice[0];
+  // Slices 0 and 2 take the north bus, slices 1 and 3 the south bus
+  assign load_north = (retire_go & !retire_slice[0]) | (header_go & !t1_slice[0]);
+  assign load_south = (retire_go & retire_slice[0]) | (header_go & t1_slice[0]);
+  assign north_word = (retire_go & !retire_slice[0]) ? retire_word : t1_lookup;
+  assign south_word = (retire_go & retire_slice[0]) ? retire_word : t1_lookup;
 
   tmu_clock_gate u_north_gate (
     .clk       (clk),
@@ -228,11 +253,11 @@ module tmu_ingress
   );
 
   always_ff @(posedge north_clk) begin
-    lk_data_north <= bus_word;
+    lk_data_north <= north_word;
   end
 
   always_ff @(posedge south_clk) begin
-    lk_data_south <= bus_word;
+    lk_data_south <= south_word;
   end
 
 endmodule

@@ -90,10 +90,10 @@ module tmu_reg_cdc_core (
     end
   end
 
+  // The reply data has no reset. A core reset must not change it while the
+  // fabric side may still be sampling it behind an acknowledge in flight.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge_payload <= '0;
-    end else if ((state == CROSS_BUSY) & reply_valid) begin
+    if ((state == CROSS_BUSY) & reply_valid) begin
       acknowledge_payload <= {reply_error, reply_rdata};
     end
   end

@@ -79,10 +79,10 @@ module tmu_reg_cdc_fabric (
     end
   end
 
-  // A core that leaves the ready state never answers, so the access ends
-  // with ERROR
+  // A core reset ends the access in flight with ERROR, even when an
+  // acknowledge from just before the reset arrives in the same cycle
   assign done       = (state == CROSS_WAIT) & (acknowledge_synced | !core_ready);
-  assign done_error = !acknowledge_synced | acknowledge_payload[32];
+  assign done_error = !acknowledge_synced | !core_ready | acknowledge_payload[32];
   assign done_rdata = acknowledge_payload[31:0];
 
 endmodule

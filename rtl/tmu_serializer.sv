@@ -76,12 +76,12 @@ module tmu_serializer
     end
   end
 
+  // Every lane is decoded against constants. A variable part-select here is
+  // read by Yosys as a shift by a negative amount, which Verilator then
+  // simulates wrongly: the sweep would set only the first group of a bank.
   always_comb begin
-    write_lane = '0;
-    if (sweeping) begin
-      write_lane[sweep_group[2:0] * 8 +: 8] = 8'hFF;
-    end else begin
-      write_lane[set_index[5:0]] = 1'b1;
+    for (int k = 0; k < 64; k++) begin
+      write_lane[k] = sweeping ? (sweep_group[2:0] == 3'(k / 8)) : (set_index[5:0] == 6'(k));
     end
   end
 

@@ -22,28 +22,32 @@ module tmu_service_arb
 
   input  logic             svc_credit,
   output logic             svc_valid,
-  output logic [SVC_W-1:0] svc_data
+  output logic [SVC_W-1:0] svc_data,
+  output logic             drained
 );
 
-  logic             credit_returned;
-  logic [2:0]       credits;
-  logic             has_credit;
-  logic             send;
-  logic [SVC_W-1:0] op;
-  logic             data_clk;
+  localparam int CREDIT_W = $clog2(SERVICE_QUEUE + 1);
+
+  logic                credit_returned;
+  logic [CREDIT_W-1:0] credits;
+  logic                has_credit;
+  logic                send;
+  logic [SVC_W-1:0]    op;
+  logic                data_clk;
 
   // --------------------------------------------------------------------------
   // Credits
   // --------------------------------------------------------------------------
-  assign has_credit = (credits != 3'd0);
+  assign has_credit = (credits != '0);
+  assign drained    = (credits == CREDIT_W'(SERVICE_QUEUE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_returned <= 1'b0;
-      credits         <= 3'(SERVICE_QUEUE);
+      credits         <= CREDIT_W'(SERVICE_QUEUE);
     end else begin
       credit_returned <= svc_credit;
-      credits         <= credits - {2'b00, send} + {2'b00, credit_returned};
+      credits         <= credits - CREDIT_W'(send) + CREDIT_W'(credit_returned);
     end
   end
 
