@@ -1,0 +1,138 @@
+# ============================================================================
+# flow.mk
+# Synthesis, floorplan and placement targets for both levels
+# ============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+BUILD_ROOT   ?= $(PROJECT_ROOT)/build
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_THREADS ?= 8
+OPENROAD     ?= openroad
+PYTHON_EXE   ?= python3
+
+ASAP7_DIR = $(FLOW_HOME)/platforms/asap7
+
+# The platform's own list, which a make command line replaces, plus the
+# four-drive flop that has no scan twin.
+ORFS_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+RTL_FILES = $(PROJECT_ROOT)/rtl/tmu_pkg.sv \
+            $(filter-out %/tmu_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+SDC_SOURCES = $(wildcard $(PROJECT_ROOT)/flow/constraints/*.tcl)
+
+.PHONY: slice-synth slice-floorplan slice-place top-synth top-floorplan top-place
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# A stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and not on a touched file.
+define content_stamp
+$(shell mkdir -p $(dir $(1)) && \
+  hash=$$( (cat $(sort $(2)) 2>/dev/null; echo '$(3)') | sha1sum | cut -c1-40) && \
+  if [ "$$hash" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$hash" > $(1); fi)
+endef
+
+# ----------------------------------------------------------------------------
+# Level template
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) make prefix, $(3) macro masters, $(4) extra macro LEFs,
+# $(5) extra macro Liberty, $(6) power grid script
+define flow_level
+
+$(1)_BUILD   = $(BUILD_ROOT)/$(1)
+$(1)_RESULTS = $$($(1)_BUILD)/results
+$(1)_CONFIG  = $(FLOW_DIR)/$(1)/config.mk
+$(1)_RTL    ?= $(RTL_FILES)
+$(1)_SDC    ?= $(PROJECT_ROOT)/flow/constraints/$(1).func.sdc
+$(1)_VT     ?= LVT
+$(1)_LEFS    = $(foreach m,$(3),$(ASAP7_DIR)/lef/$(m).lef) $(4)
+$(1)_LIBS    = $(foreach m,$(3),$(ASAP7_DIR)/lib/NLDM/$(m).lib) $(5)
+
+$(1)_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$$($(1)_CONFIG) FLOW_HOME=$(FLOW_HOME) \
+  'LEVEL_RTL=$$($(1)_RTL)' LEVEL_SDC=$$($(1)_SDC) ASAP7_USE_VT='$$($(1)_VT)' \
+  'LEVEL_EXTRA_LEFS=$(4)' 'LEVEL_EXTRA_LIBS=$(5)' \
+  LOG_DIR=$$($(1)_BUILD)/logs OBJECTS_DIR=$$($(1)_BUILD)/objects \
+  REPORTS_DIR=$$($(1)_BUILD)/reports RESULTS_DIR=$$($(1)_RESULTS) \
+  NUM_CORES=$(FLOW_THREADS) 'DONT_USE_CELLS=$(ORFS_DONT_USE)'
+
+$(1)_ENV = cd $(PROJECT_ROOT) && mkdir -p $$($(1)_BUILD)/logs $$($(1)_BUILD)/reports && \
+  LEVEL=$(1) BUILD_DIR=$$($(1)_BUILD) PROJECT_ROOT=$(PROJECT_ROOT) \
+  FLOW_HOME=$(FLOW_HOME) FLOW_THREADS=$(FLOW_THREADS) DESIGN_NAME=$(1) PYTHON_EXE=$(PYTHON_EXE) \
+  VT_LIST='$$($(1)_VT)' SDC_FILE=$$($(1)_SDC) \
+  MACRO_LEFS='$$($(1)_LEFS)' MACRO_LIBS='$$($(1)_LIBS)'
+$(1)_STAGE = $$($(1)_ENV) $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS)
+
+# Stamps, one for each stage's own inputs
+$$(call content_stamp,$$($(1)_BUILD)/stamps/synth,$$($(1)_RTL) $$($(1)_CONFIG) \
+  $$($(1)_SDC) $(SDC_SOURCES) $(4) $(5),$$($(1)_VT) $(ORFS_DONT_USE))
+$$(call content_stamp,$$($(1)_BUILD)/stamps/floorplan,$(FLOW_DIR)/scripts/setup.tcl \
+  $(FLOW_DIR)/scripts/checks.tcl $(FLOW_DIR)/scripts/floorplan.tcl \
+  $(FLOW_DIR)/$(1)/floorplan.tcl $$($(1)_SDC) $(SDC_SOURCES) $(4),$$($(1)_VT))
+$$(call content_stamp,$$($(1)_BUILD)/stamps/pdn,$(FLOW_DIR)/scripts/$(6),)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/scan,$(FLOW_DIR)/scripts/scan_swap.tcl,)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/gpl,$(FLOW_DIR)/scripts/global_place.tcl \
+  $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/$(1)/place.tcl,)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/place,$(FLOW_DIR)/scripts/place.tcl \
+  $(FLOW_DIR)/scripts/report_place.tcl $(FLOW_DIR)/scripts/save_image.tcl \
+  $(FLOW_DIR)/scripts/save_image.py,)
+
+$(2)-synth: $$($(1)_RESULTS)/1_2_yosys.v
+$(2)-floorplan: $$($(1)_RESULTS)/2_3_scan.odb
+$(2)-place: $$($(1)_RESULTS)/3_2_place.odb
+
+$$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_BUILD)/stamps/synth $(4) $(5)
+	$$($(1)_ORFS) do-yosys-canonicalize do-yosys
+
+$$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_BUILD)/stamps/floorplan
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/floorplan.tcl > $$($(1)_BUILD)/logs/2_1_floorplan.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/2_1_floorplan.log; exit 1)
+
+$$($(1)_RESULTS)/2_2_pdn.odb: $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_BUILD)/stamps/pdn
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/$(6) > $$($(1)_BUILD)/logs/2_2_pdn.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/2_2_pdn.log; exit 1)
+
+$$($(1)_RESULTS)/2_3_scan.odb: $$($(1)_RESULTS)/2_2_pdn.odb $$($(1)_BUILD)/stamps/scan
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/scan_swap.tcl > $$($(1)_BUILD)/logs/2_3_scan.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/2_3_scan.log; exit 1)
+
+$$($(1)_RESULTS)/3_1_gpl.odb: $$($(1)_RESULTS)/2_3_scan.odb $$($(1)_BUILD)/stamps/gpl
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/global_place.tcl > $$($(1)_BUILD)/logs/3_1_gpl.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/3_1_gpl.log; exit 1)
+
+$$($(1)_RESULTS)/3_2_place.odb: $$($(1)_RESULTS)/3_1_gpl.odb $$($(1)_BUILD)/stamps/place
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/place.tcl > $$($(1)_BUILD)/logs/3_2_place.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/3_2_place.log; exit 1)
+
+endef
+
+# ============================================================================
+# Slice
+# ============================================================================
+
+SLICE_MACROS = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
+
+$(eval $(call flow_level,tmu_slice,slice,$(SLICE_MACROS),,,pdn_slice.tcl))
+
+# ============================================================================
+# Top
+# ============================================================================
+
+# Until the slice has an abstract of its own, the top reads an estimated
+# abstract of the slice's outline and pins.
+TOP_MACROS      = fakeram7_2048x39 fakeram7_256x32
+SLICE_ABSTRACT ?= $(BUILD_ROOT)/tmu_slice/estimate/tmu_slice.lef
+SLICE_TIMING   ?= $(BUILD_ROOT)/tmu_slice/estimate/tmu_slice.lib
+
+$(eval $(call flow_level,sacele_tmu,top,$(TOP_MACROS),$(SLICE_ABSTRACT),$(SLICE_TIMING),pdn_top.tcl))
+
+# The estimate follows the slice's placed database where that is current,
+# else its floorplan.
+$(SLICE_ABSTRACT) $(SLICE_TIMING) &: $(FLOW_DIR)/scripts/slice_estimate.tcl $(tmu_slice_RESULTS)/2_3_scan.odb \
+  $(wildcard $(tmu_slice_RESULTS)/3_2_place.odb)
+	$(tmu_slice_STAGE) $(FLOW_DIR)/scripts/slice_estimate.tcl > $(tmu_slice_BUILD)/logs/slice_estimate.log 2>&1 \
+	  || (tail -20 $(tmu_slice_BUILD)/logs/slice_estimate.log; exit 1)

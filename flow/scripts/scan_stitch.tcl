@@ -1,0 +1,158 @@
+# ============================================================================
+# scan_stitch.tcl
+# Scan chains stitched by placed location
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clock domain of a flop
+# ----------------------------------------------------------------------------
+
+# Walks from a clock pin back through buffers, inverters and clock gates to
+# the port that drives the clock.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if { $net eq "NULL" } { return "" }
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } { return [$bterm getName] }
+    }
+    set driver "NULL"
+    foreach candidate [$net getITerms] {
+      if { [$candidate isOutputSignal] } { set driver $candidate; break }
+    }
+    if { $driver eq "NULL" } { return "" }
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach pin {CLK A} {
+      set input [$inst findITerm $pin]
+      if { $input ne "NULL" } { set next $input; break }
+    }
+    if { $next eq "NULL" } { return "" }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------------
+
+# Flops of one domain are cut into equal bands from west to east, one per
+# chain. Each band runs south along its west half and back north along its
+# east half, so that both ends of a chain are near the north edge.
+proc order_chains {flops count} {
+  set by_x [lsort -real -index 1 $flops]
+  set total [llength $by_x]
+  set chains {}
+  for {set c 0} {$c < $count} {incr c} {
+    set first [expr {($total * $c) / $count}]
+    set last  [expr {($total * ($c + 1)) / $count - 1}]
+    set band  [lrange $by_x $first $last]
+    set middle [expr {[llength $band] / 2}]
+    set down [lsort -real -decreasing -index 2 [lrange $band 0 [expr {$middle - 1}]]]
+    set up   [lsort -real -increasing -index 2 [lrange $band $middle end]]
+    lappend chains [concat $down $up]
+  }
+  return $chains
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+proc port_net {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  if { $bterm eq "NULL" } { flow_fail "no port $name" }
+  return $bterm
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
+  set root [clock_root [$inst findITerm CLK]]
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  dict lappend domains $root [list $inst $x $y]
+}
+dict for {root flops} $domains {
+  puts "scan domain [expr {$root eq {} ? {unknown} : $root}]: [llength $flops] flops"
+}
+if { [dict exists $domains ""] } { flow_fail "scan flops with no clock port found" }
+
+set summary {}
+foreach {clock chain_ids} $scan_chains {
+  if { ![dict exists $domains $clock] } { flow_fail "no scan flops on $clock" }
+  set chains [order_chains [dict get $domains $clock] [llength $chain_ids]]
+  foreach id $chain_ids flops $chains {
+    set insts {}
+    foreach flop $flops { lappend insts [lindex $flop 0] }
+
+    # A chain never ends on a synchronizer's first stage.
+    set last [lindex $insts end]
+    if { [regexp $sync_first_stage [$last getName]] } {
+      for {set k [expr {[llength $insts] - 2}]} {$k >= 0} {incr k -1} {
+        if { ![regexp $sync_first_stage [[lindex $insts $k] getName]] } { break }
+      }
+      set swap [lindex $insts $k]
+      lset insts $k $last
+      lset insts end $swap
+    }
+
+    set scan_in  [port_net "scan_in\[$id\]"]
+    set scan_out [port_net "scan_out\[$id\]"]
+    set previous [$scan_in getNet]
+    if { $previous eq "NULL" } {
+      set previous [odb::dbNet_create $block "scan_in_$id"]
+      $scan_in connect $previous
+    }
+    foreach inst $insts {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $previous
+      set previous [output_net $inst]
+    }
+
+    # The port's old driver (a tie in the RTL) goes once it has no load left.
+    set old [$scan_out getNet]
+    $scan_out disconnect
+    if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
+      set loads 0
+      set ties {}
+      foreach iterm [$old getITerms] {
+        if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
+          lappend ties [$iterm getInst]
+        } else {
+          incr loads
+        }
+      }
+      if { $loads == 0 } {
+        foreach inst $ties { odb::dbInst_destroy $inst }
+        odb::dbNet_destroy $old
+      }
+    }
+    $scan_out connect $previous
+    lappend summary [list $id $clock [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
+  }
+}
+
+set report [open $reports_dir/scan_chains.txt w]
+puts $report [format "%-6s %-11s %6s  %s" chain clock flops "first / last"]
+foreach row $summary {
+  lassign $row id clock count first last
+  puts $report [format "%-6s %-11s %6d  %s / %s" $id $clock $count $first $last]
+  puts [format "scan chain %2d on %-10s %5d flops" $id $clock $count]
+}
+close $report

@@ -1,0 +1,91 @@
+# ============================================================================
+# setup.tcl
+# Libraries, corners, wire models and constraints per stage
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set build_dir    $::env(BUILD_DIR)
+set results_dir  $build_dir/results
+set reports_dir  $build_dir/reports
+set design_name  $::env(DESIGN_NAME)
+set vt_list      $::env(VT_LIST)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# ----------------------------------------------------------------------------
+# Physical views
+# ----------------------------------------------------------------------------
+
+proc read_physical_views {} {
+  global platform_dir vt_list
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach vt $vt_list {
+    set tag [string map {VT ""} $vt]
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Timing views, slow and fast corners
+# ----------------------------------------------------------------------------
+
+# Timing groups on output pins in the kit's Liberty are harmless.
+suppress_message STA 1212
+
+# The fakeram views are typical only, so each corner reads the same file.
+define_corners slow fast
+foreach {corner code} {slow SS fast FF} {
+  foreach vt $vt_list {
+    foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${code}_nldm_2[12]*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach lib $::env(MACRO_LIBS) {
+    read_liberty -corner $corner $lib
+  }
+  # The port driver named in the constraints is an RVT buffer.
+  if { "RVT" ni $vt_list } {
+    read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_INVBUF_RVT_${code}_nldm_2*.lib*]
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Constraints and wire models
+# ----------------------------------------------------------------------------
+
+# Any STA warning while the constraints are read (a get_* that matches
+# nothing, above all) stops the stage.
+proc read_constraints {} {
+  set sdc $::env(SDC_FILE)
+  tee -variable sdc_log [list read_sdc $sdc]
+  set warnings [regexp -all -inline -line {^.*STA-[0-9]+.*$} $sdc_log]
+  if { [llength $warnings] > 0 } {
+    foreach line $warnings { puts "FLOW-ERROR constraint: $line" }
+    error "constraints in $sdc raised [llength $warnings] STA messages"
+  }
+}
+
+proc set_wire_models {} {
+  global platform_dir
+  source $platform_dir/setRC.tcl
+  # Clock trunks are confined to M5 and M6, whose resistance is well under
+  # the platform's average clock wire.
+  set_wire_rc -clock -layer M5
+}
+
+proc set_flow_dont_use {} {
+  global vt_list
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+  foreach {vt suffix} {RVT R LVT L SLVT SL} {
+    if { $vt ni $vt_list } { set_dont_use *_ASAP7_75t_$suffix }
+  }
+}
+
+proc write_stage {name} {
+  global results_dir
+  write_db $results_dir/$name.odb
+}

@@ -1,0 +1,97 @@
+# ============================================================================
+# floorplan.tcl
+# Slice outline, macro columns and north-edge pins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+# Fixed outline, 2:1 height to width, sized for 56% of the core in cells,
+# taps and macros at placement (3,187 um2 of cells, 68 of taps and 4,448 of
+# macros need 13,750 um2). Width is a whole number of sites and height a
+# whole number of rows. The core stands 1.08 um (four rows) inside the die,
+# so the outer rails and their vias lie within it.
+set die_width   84.564
+set die_height  169.020
+set core_margin 1.080
+set core_x0     $core_margin
+set core_y0     $core_margin
+set core_x1     [expr {$die_width - $core_margin}]
+set core_y1     [expr {$die_height - $core_margin}]
+
+initialize_floorplan -site asap7sc7p5t \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] getName] eq $master_name } {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+set way_macros   [macros_of fakeram_256x64]
+set desc_macros  [macros_of fakeram_256x128]
+set count_macros [macros_of fakeregfile_64x64]
+if { [llength $desc_macros] != 1 || [llength $count_macros] != 1 || [llength $way_macros] < 2 } {
+  error "slice macros not found: ways $way_macros, descriptor $desc_macros, counts $count_macros"
+}
+
+# Way macros stand in two columns in the south half. The west column is
+# mirrored so that both pin edges face the channel between them, and the
+# compare logic sits at its north mouth. Channels are at least 14 um wide,
+# so their rows keep a tap.
+set way_width     16.720
+set way_height    42.000
+set way_channel   14.040
+set west_column_x $core_x0
+set east_column_x [expr {$core_x0 + $way_width + $way_channel}]
+set column_rows   [expr {([llength $way_macros] + 1) / 2}]
+
+set index 0
+foreach macro $way_macros {
+  set row [expr {$index % $column_rows}]
+  set y   [expr {$core_y0 + $row * $way_height}]
+  if { $index < $column_rows } {
+    place_macro -macro_name $macro -location [list $west_column_x $y] -orientation MY
+  } else {
+    place_macro -macro_name $macro -location [list $east_column_x $y] -orientation R0
+  }
+  incr index
+}
+
+# Descriptor macro on the east edge with its pins facing west, and the count
+# regfile above it beside the count stage.
+set desc_width  16.720
+set desc_height 84.000
+set count_width 8.360
+place_macro -macro_name [lindex $desc_macros 0] \
+  -location [list [expr {$core_x1 - $desc_width}] $core_y0] -orientation R0
+place_macro -macro_name [lindex $count_macros 0] \
+  -location [list [expr {$core_x1 - $count_width}] [expr {$core_y0 + $desc_height}]] -orientation R0
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Every signal pin is on the north edge, on M5. Lookups enter over the way
+# columns, service operations over the middle, and results and replies
+# leave over the descriptor and count macros.
+set north_y $die_height
+place_pin -pin_name core_clk -layer M5 \
+  -location [list [expr {$die_width - 1.500}] $north_y] -pin_size {0.024 0.240}
+
+set_io_pin_constraint -region top:1.0-44.0  -pin_names {lk_valid lk_data* lk_credit}
+set_io_pin_constraint -region top:36.0-60.0 -pin_names {svc_valid svc_data* svc_credit}
+set_io_pin_constraint -region top:46.0-78.0 -pin_names {out_valid out_ready out_data* rsp_valid rsp_data*}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks \
+  -exclude left:* -exclude right:* -exclude bottom:*
