@@ -347,7 +347,7 @@ def scan_stops(net, depth=0):
             stops.append(("flop", inst, pin))
         elif master.isBlock() and pin.startswith("scan_in"):
             stops.append(("block", inst, pin))
-        elif depth < 8 and master.getName().startswith(("BUF", "INV", "HB")) and pin in BUFFER_INPUTS:
+        elif depth < 64 and master.getName().startswith(("BUF", "INV", "HB")) and pin in BUFFER_INPUTS:
             following = output_iterm(inst)
             if following is not None and following.getNet() is not None:
                 stops += scan_stops(following.getNet(), depth + 1)
