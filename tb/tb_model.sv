@@ -21,7 +21,8 @@
   localparam int  TRACKER      = 2048;
   localparam int  LATENCY      = 13;
   localparam int  LATENCY_MAX  = 18;
-  localparam int  SWEEP_CYCLES = 256;
+  localparam int  SWEEP_CYCLES = 263;    // slice reset to sweep_done
+  localparam int  SYNC_CYCLES  = 2;      // core reset synchronizer
   localparam real watchdog_us  = 300.0;
 
   // --------------------------------------------------------------------------
@@ -449,7 +450,6 @@
     logic [11:0] pos;
     retire_t     r;
     longint      p_abs;
-    bit          listed;
     int          index;
 
     code = ev[63:60];
@@ -462,15 +462,17 @@
       fail($sformatf("event %h: reserved bits set", ev));
     events_m++;
 
+    // One event for each decrement at zero, naming any of the slice's
+    // descriptors whose event is still owed
     if (code == EV_UNDERFLOW) begin
-      listed = 1'b0;
+      index = -1;
       foreach (underflow_q[s][i])
-        if (underflow_q[s][i] == d[7:0])
-          listed = 1'b1;
-      if (!listed)
+        if (index < 0 && underflow_q[s][i] == d[7:0])
+          index = i;
+      if (index < 0)
         fail($sformatf("UNDERFLOW event %h: no pending underflow of slice %0d desc %0d", ev, s, d));
       else
-        void'(underflow_q[s].pop_front());
+        underflow_q[s].delete(index);
       if (pos != 12'd0)
         fail($sformatf("UNDERFLOW event %h: position must be zero", ev));
       return;

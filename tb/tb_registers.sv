@@ -108,6 +108,35 @@
   endtask
 
   // --------------------------------------------------------------------------
+  // STATUS reads across the fabric reset release
+  // --------------------------------------------------------------------------
+  // Back-to-back STATUS reads start during the reset and run on through its
+  // release, one sample of HREADYOUT and CORE_RESET_SEEN at each fabric edge.
+  logic [7:0] train_ready;
+  logic [7:0] train_seen;
+
+  task automatic release_train();
+    @(posedge fabric_clk);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= REG_STATUS;
+    ahb_hwrite <= 1'b0;
+    ahb_hsize  <= 3'd2;
+    @(posedge fabric_clk);
+    #0.31;
+    fabric_rst_n = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      @(posedge fabric_clk);
+      train_ready[i] = ahb_hreadyout;
+      train_seen[i]  = ahb_hrdata[0];
+      if (i == 6) begin
+        ahb_hsel   <= 1'b0;
+        ahb_htrans <= 2'b00;
+      end
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
   // Register model
   // --------------------------------------------------------------------------
   function automatic void model_write(input logic [5:0] addr, input logic [31:0] value);
@@ -238,6 +267,7 @@
   localparam int BUS_WRITE   = 2;   // OKAY write, register model updated
   localparam int BUS_CHECK   = 3;   // OKAY read compared with the model
   localparam int BUS_COMMAND = 4;   // COMMAND write with its effects
+  localparam int BUS_RELEASE = 5;   // fabric reset release under STATUS reads
 
   int          bus_op;
   bit          bus_pending = 1'b0;
@@ -277,9 +307,12 @@
     if (bus_op == BUS_WRITE && bus_addr == REG_CONTROL && bus_wdata[0])
       enable_allowed = 1'b1;
 
-    ahb_cycle(bus_write, bus_addr, bus_wdata, bus_size, bus_rdata, bus_error, bus_aborted, bus_waits);
+    if (bus_op == BUS_RELEASE)
+      release_train();
+    else
+      ahb_cycle(bus_write, bus_addr, bus_wdata, bus_size, bus_rdata, bus_error, bus_aborted, bus_waits);
 
-    if (bus_op != BUS_RAW) begin
+    if (bus_op != BUS_RAW && bus_op != BUS_RELEASE) begin
       if (bus_aborted)
         fail($sformatf("AHB access to %02h aborted by a fabric reset", bus_addr));
       else if (bus_error != bus_expect_error)
@@ -499,8 +532,16 @@
     core_rst_n   = 1'b0;
     fabric_rst_n = 1'b0;
     repeat (6) @(posedge fabric_clk);
-    #0.31;
-    fabric_rst_n = 1'b1;
+
+    // With the core still in reset, CORE_RESET_SEEN is set at the first edge
+    // at which the fabric registers are out of reset. The release passes two
+    // synchronizer registers, so that is the third edge after it, and a read
+    // whose data phase ends at that edge still returns 0.
+    bus_call(BUS_RELEASE);
+    if (train_ready != 8'hFF)
+      fail($sformatf("STATUS reads over the fabric reset release waited (hreadyout %b by edge)", train_ready));
+    if (train_seen != 8'b1111_1000)
+      fail($sformatf("CORE_RESET_SEEN over the fabric reset release is %b by edge, expected 11111000", train_seen));
     repeat (3) @(posedge core_clk);
     #0.13;
     core_rst_n = 1'b1;

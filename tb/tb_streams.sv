@@ -42,6 +42,8 @@
   int           cpl_low_run    = 0;
   int           cpl_low_worst  = 0;
   bit           watch_cpl      = 1'b0;
+  bit           watch_hdr      = 1'b0;
+  longint       hdr_refused    = 0;
   longint       release_cycle  = 0;
   bit           sweep_checked  = 1'b1;
   bit           prev_res_stall = 1'b0;
@@ -179,12 +181,14 @@
       fail($sformatf("core reset asserted: hdr_ready %b cpl_ready %b res_valid %b evt_valid %b",
                      hdr_ready, cpl_ready, res_valid, evt_valid));
 
-    // Sweep length after release
+    // Sweep length after release: no earlier than the synchronizer and the
+    // slice sweep allow, and near the stated 270 cycles
     if (core_rst_n && !sweep_checked && (cpl_ready || hdr_ready)) begin
       sweep_checked = 1'b1;
-      if (cycle - release_cycle < SWEEP_CYCLES || cycle - release_cycle > SWEEP_CYCLES + 64)
-        fail($sformatf("cpl_ready rose %0d cycles after the core reset ended, expected a %0d-cycle sweep",
-                       cycle - release_cycle, SWEEP_CYCLES));
+      note($sformatf("cpl_ready rose %0d cycles after the core reset ended", cycle - release_cycle));
+      if (cycle - release_cycle < SYNC_CYCLES + SWEEP_CYCLES || cycle - release_cycle > SYNC_CYCLES + SWEEP_CYCLES + 24)
+        fail($sformatf("cpl_ready rose %0d cycles after the core reset ended, expected %0d to %0d",
+                       cycle - release_cycle, SYNC_CYCLES + SWEEP_CYCLES, SYNC_CYCLES + SWEEP_CYCLES + 24));
     end
     if (!sweep_checked && hdr_ready)
       fail("hdr_ready high during the sweep");
@@ -214,6 +218,10 @@
       check_event(evt_data);
       evt_count++;
     end
+
+    // Header refusals while watched
+    if (watch_hdr && hdr_valid && !hdr_ready)
+      hdr_refused++;
 
     // Completion readiness while watched
     if (watch_cpl && cpl_valid && !cpl_ready) begin

@@ -106,21 +106,47 @@
     gen_left      = 1 << 30;
     core_cycles(300);
 
+    // A retire request leaves T2 beside a header of the other bus, so with
+    // balanced keys every header offered in the window is taken at once.
     start_cycle = cycle;
     start_count = hdr_count;
-    for (int s = 0; s < 4; s++) begin
-      core_cycles(400);
-      d = int'($urandom_range(descs_used[s] - 1));
-      retire(s, d);
+    hdr_refused = 0;
+    watch_hdr   = 1'b1;
+    for (int i = 0; i < 8; i++) begin
+      core_cycles(200);
+      d = int'($urandom_range(descs_used[i % 4] - 1));
+      retire(i % 4, d);
       wait_retires(4000);
-      write_desc(s, d, random_desc(1'b1));
+      write_desc(i % 4, d, random_desc(1'b1));
     end
     while (cycle - start_cycle < 6000)
       @(posedge core_clk);
+    watch_hdr = 1'b0;
     rate = real'(hdr_count - start_count) * 1000.0 / real'(cycle - start_cycle);
     $display("FIGURE headers_per_kcycle %0.1f", rate);
+    note($sformatf("%0d headers refused in the measured window", hdr_refused));
     if (rate < 990.0)
       fail($sformatf("throughput under load %0.1f headers per 1000 cycles", rate));
+    if (hdr_refused != 0)
+      fail($sformatf("%0d headers refused at one header a cycle with balanced keys", hdr_refused));
+
+    // Headers for the north bus alone, one a cycle: a retire request of
+    // slice 0 finds no free slot and must go ahead of a header after eight
+    // cycles, while the stream goes on.
+    gen_left = 0;
+    wait_results(2000);
+    for (int i = 0; i < 800; i++)
+      hdr_q.push_back(make_header(2 * (i % 2), 0));
+    core_cycles(100);
+    d           = int'($urandom_range(descs_used[0] - 1));
+    start_cycle = cycle;
+    retire(0, d);
+    note($sformatf("RETIRE beside a full north bus took %0d cycles, %0d headers still queued",
+                   cycle - start_cycle, hdr_q.size()));
+    if (hdr_q.size() == 0)
+      fail("the north-bus stream ended before the RETIRE write completed");
+    wait_retires(4000);
+    write_desc(0, d, random_desc(1'b1));
 
     stop_traffic_and_check();
     for (int s = 0; s < 4; s++)
@@ -191,6 +217,179 @@
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
     @(posedge fabric_clk);
+  endtask
+
+  // A header of a loaded key that passes every test of its descriptor
+  function automatic logic [191:0] key_header(input logic [35:0] key);
+    logic [9:0]   hash;
+    logic [127:0] desc;
+    logic [63:0]  entry;
+    int           s;
+    int           b;
+    hash = key_hash(key);
+    s    = int'(hash[1:0]);
+    b    = int'(hash[9:2]);
+    desc = '0;
+    for (int w = 3; w >= 0; w--) begin
+      entry = way_m[s][b][w];
+      if (entry[63] && entry[35:0] == key)
+        desc = desc_m[s][entry[43:36]];
+    end
+    return custom_header(key, desc[3] ? 4'd1 : 4'd2, desc[31:8], 64'd0, 32'd1);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Table writes behind a busy service queue (Sacele-TMU models, section 4.1)
+  // --------------------------------------------------------------------------
+  // Completions of slice s arrive every cycle and headers of other keys of s
+  // are offered every cycle. DESC_WRITE of d (valid) and RETIRE of d then go
+  // back to back, and a header of d is offered as soon as the RETIRE write
+  // has completed: it and every later header of d must get INVALID, and the
+  // event must be RETIRED. A WAY_WRITE and a header of its new key follow.
+  task automatic busy_table_writes(input int s, input int d);
+    logic [127:0] desc;
+    logic [35:0]  key_d;
+    logic [35:0]  key_new;
+    logic [23:0]  pkey;
+    int           handles;
+    int           b;
+    int           w;
+
+    // Outstanding handles of slice s, to come back one a cycle
+    cpl_auto = 1'b0;
+    for (int i = 0; i < 160; i++)
+      hdr_q.push_back(make_header(s, 0));
+    wait_results(4000);
+    add_key(s, d, key_d);
+    handles = held_q.size();
+    for (int i = 0; i < handles; i++)
+      plan_completion(held_q.pop_front(), 1 + i);
+    cpl_auto = 1'b1;
+    cpl_min  = 4;
+    cpl_max  = 40;
+    for (int i = 0; i < 600; i++)
+      hdr_q.push_back(make_header(s, 0));
+    core_cycles(40);
+    if (cpl_ready)
+      note("service queue not yet full when the table writes start");
+
+    // Descriptor write, then RETIRE
+    pkey = 24'($urandom);
+    desc = {64'h0000_0040_0000_0000, 32'h0000_1000, pkey, 4'h5, 1'b1, 1'b1, 1'b1, 1'b0};
+    write_desc(s, d, desc);
+    retire(s, d);
+    hdr_q.push_front(custom_header(key_d, 4'd1, pkey, 64'd0, 32'd16));
+    for (int i = 1; i <= 4; i++)
+      hdr_q.insert(30 * i, custom_header(key_d, 4'd2, pkey, 64'h40, 32'd16));
+
+    // Way write, then a header of the new key
+    b = free_bucket(s, w);
+    key_new = make_key(s, b);
+    write_way(s, b, w, {1'b1, 19'd0, 8'($urandom_range(descs_used[s] - 1)), key_new});
+    hdr_q.push_front(key_header(key_new));
+
+    wait_retires(6000);
+    wait_results(6000);
+    for (int i = 0; i < 4; i++)
+      hdr_q.push_back(custom_header(key_d, 4'd1, pkey, 64'd0, 32'd16));
+    wait_results(400);
+    cpl_min = 8;
+    cpl_max = 64;
+    wait_completions(2000);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Count stage spacings (Sacele-TMU models, section 4.2)
+  // --------------------------------------------------------------------------
+  // An OK lookup of d and a completion of d are offered from ten cycles apart
+  // in one order to ten in the other, so that they reach the count stage
+  // back to back, one, two and three cycles apart in both orders. Each
+  // spacing runs alone, with a lookup of the other lane of the same word
+  // between them, and with a decrement of that lane just ahead. COUNT_READ
+  // checks both lanes after every pair, and RETIRE checks them at the end.
+  task automatic count_spacings(input int s, input int d);
+    logic [35:0]  key_a;
+    logic [35:0]  key_b;
+    logic [23:0]  handle_a;
+    logic [23:0]  handle_b;
+    logic [23:0]  handle;
+    int           other;
+
+    other = d ^ 1;
+    write_desc(s, d, {64'h0000_0080_0000_0000, 32'h0000_1000, 24'h00A5A5, 4'h3, 1'b1, 1'b1, 1'b1, 1'b0});
+    write_desc(s, other, {64'h0000_0090_0000_0000, 32'h0000_1000, 24'h005A5A, 4'hC, 1'b1, 1'b1, 1'b1, 1'b0});
+    add_key(s, d, key_a);
+    add_key(s, other, key_b);
+    cpl_auto = 1'b0;
+    hdr_q.push_back(key_header(key_a));
+    hdr_q.push_back(key_header(key_b));
+    wait_results(400);
+    handle_a = held_q.pop_front();
+    handle_b = held_q.pop_front();
+
+    for (int variant = 0; variant < 3; variant++)
+      for (int delay = -10; delay <= 10; delay++) begin
+        @(posedge core_clk);
+        #0.1;
+        if (variant == 2) begin
+          plan_completion(handle_b, (delay < 0) ? 0 : delay);
+          plan_completion(handle_a, (delay < 0) ? 1 : delay + 1);
+        end
+        else
+          plan_completion(handle_a, (delay < 0) ? 0 : delay);
+        if (variant == 1)
+          plan_completion(handle_b, 40);
+        if (delay < 0) begin
+          core_cycles(-delay);
+          #0.1;
+        end
+        hdr_q.push_back(key_header(key_a));
+        if (variant != 0)
+          hdr_q.push_back(key_header(key_b));
+        wait_results(400);
+        wait_completions(400);
+        while (held_q.size() != 0) begin
+          handle = held_q.pop_front();
+          if (int'(handle[9:2]) == d)
+            handle_a = handle;
+          else
+            handle_b = handle;
+        end
+        check_count(s, d);
+        check_count(s, other);
+      end
+
+    plan_completion(handle_a, 1);
+    plan_completion(handle_b, 2);
+    wait_completions(400);
+    check_count(s, d);
+    check_count(s, other);
+    retire(s, d);
+    retire(s, other);
+    wait_retires(2000);
+    cpl_auto = 1'b1;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Valid register of every descriptor
+  // --------------------------------------------------------------------------
+  // A descriptor's valid register must change only on its own writes. Every
+  // descriptor is read after a valid write to another one, and the valid ones
+  // again after an invalid write.
+  task automatic check_valid_bits();
+    for (int s = 0; s < 4; s++) begin
+      write_desc(s, 254, random_desc(1'b1));
+      for (int d = 0; d < 256; d++) begin
+        run_command(OP_DESC_READ, 0, s, d);
+        reg_check(REG_DATA0);
+      end
+      write_desc(s, 253, random_desc(1'b0));
+      for (int d = 0; d < 256; d++)
+        if (desc_m[s][d][1]) begin
+          run_command(OP_DESC_READ, 0, s, d);
+          reg_check(REG_DATA0);
+        end
+    end
   endtask
 
   task automatic test_tables();
@@ -367,6 +566,12 @@
     retire(3, 150);
     wait_retires(2000);
     check_desc(3, 150);
+
+    busy_table_writes(2, 40);
+    busy_table_writes(1, 41);
+    count_spacings(3, 32);
+    count_spacings(0, 45);
+    check_valid_bits();
     stop_traffic_and_check();
   endtask
 
@@ -396,12 +601,19 @@
     gen_gap_pct = 0;
     core_cycles(200);
 
-    // A core register access in flight when the reset hits must still end.
+    // A WAY_WRITE in flight when the reset hits, long before its reply can
+    // reach the fabric side, ends with ERROR and is undone by the sweep.
+    b = int'($urandom_range(255));
+    w = int'($urandom_range(3));
+    reg_write(REG_DATA0, 32'hFFFF_FFFF);
+    reg_write(REG_DATA0 + 6'h4, 32'hFFFF_FFFF);
     fork
       begin
-        ahb_transfer(1'b0, REG_DATA0, 32'd0, 3'd2, unused, error, aborted, waits);
+        ahb_transfer(1'b1, REG_COMMAND, command_word(OP_WAY_WRITE, w, 1, b), 3'd2, unused, error, aborted, waits);
         if (aborted)
           fail("core register access lost at core reset");
+        else if (!error)
+          fail("WAY_WRITE in flight at the core reset: OKAY, expected ERROR");
       end
       begin
         repeat (2) @(posedge fabric_clk);
@@ -448,6 +660,7 @@
     check_all_registers();
     reg_write(REG_STATUS, 32'h1);
     reg_check(REG_STATUS);
+    check_way(1, b, w);
     for (int s = 0; s < 4; s++) begin
       check_desc(s, int'($urandom_range(7)));
       check_count(s, int'($urandom_range(7)));
@@ -747,25 +960,39 @@
     reg_check(REG_DATA0);
     reg_check(REG_REJECTED);
 
-    // A parity-correct handle naming another descriptor
-    withhold = 1;
-    gen_left = 40;
+    // Parity-correct handles naming other descriptors: one decrement at zero
+    // in every slice, then two more on one descriptor, each with its own
+    // UNDERFLOW event, while events are held and after
+    withhold = 6;
+    gen_left = 60;
     wait_results(2000);
     wait_completions(2000);
-    lost  = lost_q.pop_front();
-    s     = int'(lost[11:10]);
-    d     = int'(lost[9:2]);
-    moved = lost;
-    moved[9:2] = 8'd250;
-    moved = fix_parity(moved);
-    plan_completion(moved, 1);
-    drain(4000);
-    check_count(s, d);
-    check_count(s, 250);
+    evt_ready_pct = 0;
+    for (int i = 0; i < 6; i++) begin
+      moved = lost_q[i];
+      moved[11:10] = (i < 4) ? 2'(i) : 2'd1;
+      moved[9:2]   = (i < 4) ? 8'(250 + i) : 8'd251;
+      plan_completion(fix_parity(moved), 1 + 2 * i);
+    end
+    wait_completions(400);
     reg_check(REG_UNDERFLOW);
+    evt_ready_pct = 100;
+    drain(4000);
+    for (int i = 0; i < 4; i++)
+      check_count(i, 250 + i);
+    reg_check(REG_UNDERFLOW);
+    reg_check(REG_EVENTS);
     reg_check(REG_POSITION);
-    retire(s, d);
-    wait_retires(2000);
+    for (int i = 0; i < 6; i++) begin
+      lost = lost_q.pop_front();
+      s    = int'(lost[11:10]);
+      d    = int'(lost[9:2]);
+      check_count(s, d);
+      if (!retiring[s][d]) begin
+        retire(s, d);
+        wait_retires(2000);
+      end
+    end
 
     // A completion and FORCE_COMPLETE of one position: exactly one is taken.
     withhold = 1;
