@@ -237,6 +237,15 @@ back to back, and offers a header of *d* in the first cycle after the
 RETIRE write completes. The header must get INVALID, the event must be
 RETIRED, and every later header of *d* must get INVALID.
 
+The register unit now completes write commands once their slice's
+service queue has drained (Sacele-TMU specification, section 2.7), and
+this test is in ``+test=tables``. At the present RTL's timing the test
+cannot show the hazard: with the drain wait removed from the register
+unit as a trial, the bench still passed, because at most four operations
+wait in the service queue and they leave within about eight cycles, while
+a RETIRE write takes longer than that to reach S3. The test therefore
+guards the rule against later changes of timing, not today's design.
+
 4.2 Count read during its own write
 -----------------------------------
 
