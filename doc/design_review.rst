@@ -22,8 +22,8 @@ reviewed in the same way, and its rows are added here.
 Rows DR-1 to DR-14 are the faults of the first review. DR-15 and DR-16
 are two smaller points taken in with them. Rows from DR-17 on were found
 by working cases through the Sacele-TMU specification and the Sacele-TMU
-port interface as they now stand. Their fixes are not yet in those
-documents, and the row says what has to be added.
+port interface after the first review, and their fixes are now in those
+documents.
 
 A test or check is marked planned until it exists and has passed.
 
@@ -49,7 +49,7 @@ The findings are these.
        so the header is 192 bits (Sacele-TMU port interface, sections 3.1
        and 3.2).
      - ``+test=tables`` and ``+test=cases``, field checks against the
-       reference model (planned)
+       reference model (pass)
    * - DR-2
      - A 280 um by 365 um top die cannot hold the 2x2 slice array
        (2 x 162 + 10 = 334 um) and two 20 um strips (374 um). Strips cut
@@ -58,8 +58,9 @@ The findings are these.
      - The outline follows from the measured slice, near 295 um by 384 um
        at 1.3:1, fixed at RTL freeze (Sacele-TMU specification, section
        6.2).
-     - ``scripts/check_targets.py`` (planned), first top placement record
-       in ``runs/`` with its congestion map (planned)
+     - ``scripts/check_targets.py`` (passes on the top floorplan), top
+       placement records in ``runs/`` (done), congestion map after global
+       route (planned)
    * - DR-3
      - The head waited at a retire marker until no decrement for that
        slice was in flight. At full rate a slice receives a decrement
@@ -71,7 +72,7 @@ The findings are these.
        writes RETIRED or BUSY from the count it reads (Sacele-TMU
        specification, sections 2.3 to 2.5).
      - ``+test=workload``, retires under load with the throughput figure
-       held (planned)
+       held (passes)
    * - DR-4
      - A retire request took a tracker position at the merge that T2
        never reserved. With the tracker full, a second marker blocked the
@@ -85,7 +86,7 @@ The findings are these.
        return on the side bus (Sacele-TMU specification, sections 2.3 and
        3.1, Sacele-TMU port interface, section 5.3).
      - ``+test=tracker_full``, two retires on one slice with 2048
-       positions outstanding (planned)
+       positions outstanding (passes)
    * - DR-5
      - The head could not see a marker, because only a tracker read would
        show it and the single-port tracker is written every cycle at full
@@ -95,7 +96,7 @@ The findings are these.
      - The marker queue holds slice, descriptor and tail position, and a
        marker enters it in the same cycle as another slice's result
        (Sacele-TMU specification, section 2.2).
-     - ``+test=workload`` (planned)
+     - ``+test=workload`` (passes)
    * - DR-6
      - A decrement needed output space for a possible error event, so
        ``cpl_ready`` fell while ``res_ready`` was held low. A DMA engine
@@ -107,17 +108,18 @@ The findings are these.
        event when the event queue has room (Sacele-TMU specification,
        sections 3.1 and 3.2, Sacele-TMU port interface, section 5.2).
      - ``+test=backpressure``, ``cpl_ready`` high while ``res_ready`` is
-       low (planned)
+       low (passes)
    * - DR-7
      - With four lookup credits a slice loses headers under uniformly
        random keys. Five headers in a row to one slice (one run in 1,024)
        stop in-order dispatch until a credit returns, and the balanced
        workload never shows it.
      - serious
-     - Each slice has an 8-entry lookup queue and as many credits, sized
-       from the credit round trip and the run lengths of random keys
-       (Sacele-TMU specification, sections 2.1 and 3.2).
-     - ``+test=random``, which prints its own rate (planned)
+     - Each slice has a 6-entry lookup queue and as many credits, sized
+       by the dispatch model from the credit round trip and the run
+       lengths of random keys (Sacele-TMU models, section 5; Sacele-TMU
+       specification, sections 2.1 and 3.2).
+     - ``+test=random``, which prints its own rate (passes)
    * - DR-8
      - After a core reset alone, completions still held by the DMA engine
        match new positions of the same index and generation, mark new
@@ -128,7 +130,7 @@ The findings are these.
        DMA engine has flushed. CORE_RESET_SEEN reports the reset
        (Sacele-TMU port interface, sections 4.2 and 6).
      - ``+test=core_reset``, old completions returned after the reset
-       (planned)
+       (passes)
    * - DR-9
      - One lost completion stopped the head for good. After 2048 more
        positions ``hdr_ready`` stayed low, with no way out but a core
@@ -137,7 +139,7 @@ The findings are these.
      - FORCE_COMPLETE completes one position by hand, and rejected
        completions are counted in REJECTED (Sacele-TMU port interface,
        sections 4.3 and 5.2).
-     - ``+test=lost_completion`` (planned)
+     - ``+test=lost_completion`` (passes)
    * - DR-10
      - A fabric reset during a core register read left a reply owed, and
        the first access after the reset received the old reply.
@@ -145,7 +147,7 @@ The findings are these.
      - The core side takes no new request until the owed reply has come
        back and been dropped, with ``ahb_hreadyout`` low meanwhile
        (Sacele-TMU port interface, section 6).
-     - ``+test=fabric_reset``, reset during a COUNT_READ (planned)
+     - ``+test=fabric_reset``, reset during a COUNT_READ (passes)
    * - DR-11
      - An insertion budget of 250 ps in the slice and 300 ps above it
        becomes 612 ps under the 1.113 slow-corner derate, over the 590 ps
@@ -160,7 +162,8 @@ The findings are these.
        of the two readings of -4% on top of the sign-off OCV.
      - minor
      - 0.91, the tighter reading (Sacele-TMU specification, section 8.1).
-     - Constraint scripts and the ``sdc`` check of ``signoff`` (planned)
+     - Constraint scripts and the ``sdc`` check of ``signoff --early``
+       (passes at both levels)
    * - DR-13
      - WAYS moves area (one 702 um2 macro a way) far more than cells
        (about 200 a way), so tuning it to the cell count would change the
@@ -169,7 +172,7 @@ The findings are these.
      - WAYS is set counting cells and macros together, 4 expected, which
        gives the 16 way macros of the Sacele-TMU specification, section
        4. A miss on the cell count corrects the planned size instead.
-     - First synthesis record in ``runs/`` (planned)
+     - First synthesis record in ``runs/`` (done, WAYS stays 4)
    * - DR-14
      - A drop split of 1.0% in the slice and 2.0% at the top left the top
        short. At about 1.4 W/mm2 fed from the M9 straps the top reads over
@@ -185,7 +188,7 @@ The findings are these.
      - minor
      - ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY while
        ``fabric_rst_n`` is low (Sacele-TMU port interface, section 6).
-     - ``+test=fabric_reset`` (planned)
+     - ``+test=fabric_reset`` (passes)
    * - DR-16
      - The port interface states the edge of ``res_valid``, so the
        latency needs an exact count. From acceptance at edge *n* the
@@ -208,13 +211,12 @@ The findings are these.
        and the slice sends two more results before it sees the ready
        fall, which the buffer cannot hold.
      - serious
-     - Not yet in the documents. ``out_ready`` is the one slice input
+     - ``out_ready`` is the one slice input
        taken without a slice-side register, so the loop holds only the
        top's register, which the two-entry buffer covers. The path from
        that register to the slice's output FIFO takes the boundary split
-       of 60% top and 40% slice. To be stated in the Sacele-TMU
-       specification, section 3.1.
-     - ``+test=backpressure`` and ``+test=stress`` (planned)
+       of 60% top and 40% slice (Sacele-TMU specification, section 3.1).
+     - ``+test=backpressure`` and ``+test=stress`` (pass)
    * - DR-18
      - Software writes ENABLE and ``core_rst_n`` falls while the request
        is crossing. The core cannot acknowledge in reset, so
@@ -223,13 +225,12 @@ The findings are these.
        takes the waiting request as new and sets ENABLE before the DMA
        engine has flushed, which is the case of DR-8.
      - serious
-     - Not yet in the documents. The fabric side ends an access in
-       flight with an ERROR response once its synchronized CORE_READY
-       falls, and the core side takes a request only after its sweep has
-       ended and it has seen the request low. To be stated in the
-       Sacele-TMU port interface, section 6.
+     - The fabric side ends an access in flight with an ERROR response
+       once its synchronized CORE_READY falls, and the core side takes a
+       request only after its sweep has ended (Sacele-TMU port interface,
+       section 6).
      - ``+test=core_reset``, a register write in flight at the reset
-       (planned)
+       (passes)
    * - DR-19
      - Two RETIRE commands on slices 0 and 1, issued while no header
        passes, reach the merge with the same tail (say 100). Both events
@@ -237,10 +238,10 @@ The findings are these.
        events leave in increasing order of *p* cannot hold, and a bench
        written from it fails a correct design.
      - minor
-     - Not yet in the documents. Retirement events leave in the order in
-       which their requests reached the merge, so *p* never decreases.
-       To be corrected in the Sacele-TMU port interface, section 5.3.
-     - ``+test=stress`` (planned)
+     - Retirement events leave in the order in which their requests
+       reached the merge, so *p* never decreases (Sacele-TMU port
+       interface, section 5.3).
+     - ``+test=stress`` (passes)
    * - DR-20
      - With ``evt_ready`` low the event queue fills and the head stops,
        yet completions for up to 2048 positions are still accepted. If
@@ -249,12 +250,12 @@ The findings are these.
        no longer send one UNDERFLOW event for each decrement as the port
        interface promises.
      - minor
-     - Not yet in the documents. UNDERFLOW events are merged. One event
-       is sent whenever a slice's count differs from its value at that
-       slice's last UNDERFLOW event, with the most recent descriptor, and
-       the UNDERFLOW register gives the number. To be stated in the
-       Sacele-TMU port interface, section 5.2.
-     - ``+test=lost_completion`` (planned)
+     - One UNDERFLOW event is sent for each decrement at zero. If more
+       than 255 of one slice wait for room at once, the slice's byte
+       wraps and 256 of them are lost, which the port interface states
+       (section 5.2). The UNDERFLOW register still counts every one.
+     - ``+test=lost_completion``, one event for each decrement (passes);
+       the wrap itself is not tested
    * - DR-21
      - A RETIRE write waits with ``ahb_hreadyout`` low for a marker slot,
        which needs the event port to move, and for a lookup credit, which
@@ -275,8 +276,8 @@ The findings are these.
        no edge and keeps its power-up value, so a gated queue valid bit or
        credit counter starts random.
      - minor
-     - Not yet in the documents. Each clock gate is held open while its
-       domain's synchronized reset is asserted, or a register that needs
-       a reset value is left ungated. To be stated in the Sacele-TMU
-       specification, section 5.3.
-     - Four-state reset simulation (planned)
+     - Each clock gate is held open while its domain's synchronized reset
+       is asserted, or a register that needs a reset value is left
+       ungated (Sacele-TMU specification, section 5.3).
+     - Four-state reset simulation, ``make xcheck`` (passes at both
+       levels)
