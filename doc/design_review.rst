@@ -197,12 +197,11 @@ The findings are these.
        leaves 5 cycles of the 18-cycle limit for registers on long top
        wires.
      - minor
-     - 13 cycles, stated in the Sacele-TMU port interface, section 5.1.
-       The count holds only if the slice's lookup queue and the top's
-       receive buffer are themselves the boundary registers of
-       Sacele-TMU specification, section 3.1. A separate register on each
-       side gives *n* + 15. The specification has yet to say which.
-     - ``+test=latency`` (planned)
+     - The count is stated register by register in the Sacele-TMU
+       specification, section 2.8. Pipelining the long top wires later
+       added T3 and the merge queue, so the port interface, section 5.1,
+       gives *n* + 15, within the limit of 18.
+     - ``+test=latency`` (passes, 15 cycles)
    * - DR-17
      - ``out_ready`` is registered in the top and again in the slice, so
        the slice acts on a ready two edges old. After ``res_ready`` rises

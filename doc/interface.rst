@@ -323,7 +323,7 @@ Every accepted header gives exactly one result. Results of headers that
 hash to the same slice leave in the order the headers were accepted.
 Results of different slices may leave in either order. With every queue
 empty and ``res_ready`` high, the result of a header accepted at edge *n*
-is valid from edge *n* + 13, and the specification's limit is 18.
+is valid from edge *n* + 15, and the specification's limit is 18.
 
 An OK result increments its descriptor's outstanding count and takes the
 next position. Positions in the handles of OK results increase by one,

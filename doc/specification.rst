@@ -43,6 +43,7 @@ T0     two-entry skid buffer at the west edge; ``hdr_ready`` is its
 T1     key hash; slice and bucket registered with the header
 T2     tracker reservation and slice credit; the header drives the slice
        bus from a register
+T3     the bus registered again between the two slices of its strip
 =====  ======================================================================
 
 Dispatch is in order. A header leaves T2 when its slice has a lookup
@@ -60,8 +61,10 @@ tracker reservation.
 2.2 Result merge
 ----------------
 
-Each slice output ends in a two-entry receive buffer at the top, whose
-ready is registered. A round-robin arbiter takes one result a cycle from
+Each slice output is registered beside the slice pins and crosses the
+strip to a three-entry queue beside the merge. The pin side holds credits
+for that queue, so ``out_ready`` is a register beside the pins. Status
+bit 3, which no code sets, is not stored, and result bit 95 is driven 0. A round-robin arbiter takes one result a cycle from
 the four buffers into the merge register. An OK result writes its record
 into the tracker at the tail position, puts that position in its handle
 and advances the tail. A failed result returns its reservation. In the
@@ -96,7 +99,9 @@ C2     done flag set and decrement issued on the slice's service channel
        in the same cycle; a rejected completion is counted
 =====  ======================================================================
 
-C2 waits for a service credit of its slice. A done flag is set only in the
+Completions cross from the skid buffer at the west edge to a four-entry
+queue beside the done flags, under credits, ahead of C1. C2 waits for a
+service credit of its slice. A done flag is set only in the
 cycle that the decrement enters the slice's service channel. A probe that
 the serializer sends later is therefore behind every decrement for a
 position below the marker. A completion in C1 whose position is also in
@@ -107,8 +112,9 @@ C2 reads the flag as C2 will leave it.
 
 Each slice has one in-order service channel, fed by a per-slice arbiter
 from the completion path, the serializer (probes), and the register unit.
-The arbiter passes at most one operation a cycle to a slice, and only with
-a service credit. It serves its three sources in fixed priority: probes,
+Each channel is registered at its arbiter and again beside the slice
+pins. The arbiter passes at most one operation a cycle to a slice, and
+only with a service credit. It serves its three sources in fixed priority: probes,
 then register operations, then decrements. A probe therefore waits for
 no other source, and decrements, which arrive at most one a cycle for all
 slices, take every cycle that the rare probes and register operations
@@ -129,7 +135,10 @@ events take a free cycle when no marker event waits.
 
 The register unit in the ``core_clk`` domain holds CONTROL, COMMAND,
 DATA0 to DATA3 and the counters. It runs one command at a time, turning it
-into service operations or a retire request:
+into service operations or a retire request. Every request to another
+unit leaves as a one-cycle pulse from a register, and the far unit holds
+it until it can serve it. Slice replies are sorted beside the slice pins
+and the register unit registers the OR of the four.
 
 ==============  =============================================================
 Command         Work
@@ -151,6 +160,14 @@ credit of its slice has returned. The write has then left the service
 queue, and it reaches its memory before any later lookup-slot operation
 of that slice can, so a RETIRE or a header that follows the command sees
 the write.
+
+2.8 Latency
+-----------
+
+A header accepted at edge *n* passes T0 to T3, the slice's input register
+and S0 to S7, the register at the slice's output pins, the merge queue,
+the merge register and the result register, and its result is valid from
+edge *n* + 15 with every queue empty. The specification's limit is 18.
 
 3 Slice
 =======

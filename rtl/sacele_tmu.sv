@@ -108,6 +108,52 @@ module sacele_tmu
   end
 
   // --------------------------------------------------------------------------
+  // Replies sorted beside the slice pins
+  // --------------------------------------------------------------------------
+  // Probe answers go to the serializer and register replies to the register
+  // unit, each from a register of its own at the pins, so that neither unit
+  // selects among the four slices across the die in one cycle.
+  logic [SLICES-1:0] probe_seen;
+  logic [SLICES-1:0] probe_zero;
+  logic [SLICES-1:0] pick_valid;
+  logic [63:0]       pick_data [SLICES];
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_reply
+    logic        is_probe;
+    logic        pick_clk;
+    logic [63:0] picked;
+
+    assign pick_data[s] = picked;
+
+    assign is_probe = reply_data[s][RSP_PROBE_BIT];
+
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        probe_seen[s] <= 1'b0;
+        pick_valid[s] <= 1'b0;
+      end else begin
+        probe_seen[s] <= reply_valid[s] & is_probe;
+        pick_valid[s] <= reply_valid[s] & !is_probe;
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      probe_zero[s] <= (reply_data[s][RSP_DATA_LSB +: 16] == 16'd0);
+    end
+
+    tmu_clock_gate u_pick_gate (
+      .clk       (core_clk),
+      .enable    (reply_valid[s] & !is_probe),
+      .scan_en   (scan_en),
+      .gated_clk (pick_clk)
+    );
+
+    always_ff @(posedge pick_clk) begin
+      picked <= reply_data[s][RSP_DATA_LSB +: 64];
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Core ready
   // --------------------------------------------------------------------------
   logic core_ready;
@@ -125,7 +171,7 @@ module sacele_tmu
   // --------------------------------------------------------------------------
   // Header path
   // --------------------------------------------------------------------------
-  logic       retire_valid;
+  logic       retire_request;
   logic [1:0] retire_slice;
   logic [7:0] retire_desc;
   logic       retire_taken;
@@ -141,7 +187,7 @@ module sacele_tmu
     .hdr_valid          (hdr_valid),
     .hdr_ready          (hdr_ready),
     .hdr_data           (hdr_data),
-    .retire_valid       (retire_valid),
+    .retire_request     (retire_request),
     .retire_slice       (retire_slice),
     .retire_desc        (retire_desc),
     .retire_taken       (retire_taken),
@@ -261,9 +307,8 @@ module sacele_tmu
   logic [1:0]       marker_slice;
   logic [7:0]       marker_desc;
   logic [11:0]      marker_position;
-  logic             tracker_read_valid;
+  logic             tracker_read_request;
   logic [10:0]      tracker_read_index;
-  logic             tracker_read_taken;
   logic             tracker_data_valid;
   logic [TRK_W-1:0] tracker_data;
 
@@ -285,9 +330,8 @@ module sacele_tmu
     .marker_slice       (marker_slice),
     .marker_desc        (marker_desc),
     .marker_position    (marker_position),
-    .tracker_read_valid (tracker_read_valid),
+    .tracker_read_request (tracker_read_request),
     .tracker_read_index (tracker_read_index),
-    .tracker_read_taken (tracker_read_taken),
     .tracker_data_valid (tracker_data_valid),
     .tracker_data       (tracker_data)
   );
@@ -332,8 +376,8 @@ module sacele_tmu
     .probe_valid       (probe_valid),
     .probe_desc        (probe_desc),
     .probe_grant       (probe_grant),
-    .rsp_valid         (reply_valid),
-    .rsp_data          (reply_data),
+    .probe_seen        (probe_seen),
+    .probe_zero        (probe_zero),
     .err_count         (underflow_count),
     .err_desc          (underflow_desc),
     .event_valid       (event_valid),
@@ -344,10 +388,9 @@ module sacele_tmu
   // --------------------------------------------------------------------------
   // Completion path
   // --------------------------------------------------------------------------
-  logic                inject_valid;
+  logic                inject_request;
   logic                inject_query;
   logic [HANDLE_W-1:0] inject_handle;
-  logic                inject_taken;
   logic                force_done;
   logic                force_accepted;
   logic                query_done;
@@ -375,10 +418,9 @@ module sacele_tmu
     .query_flags     (query_flags),
     .set_valid       (set_valid),
     .set_position    (set_position),
-    .inject_valid    (inject_valid),
+    .inject_request  (inject_request),
     .inject_query    (inject_query),
     .inject_handle   (inject_handle),
-    .inject_taken    (inject_taken),
     .force_done      (force_done),
     .force_accepted  (force_accepted),
     .query_done      (query_done),
@@ -473,26 +515,24 @@ module sacele_tmu
     .service_op         (service_op),
     .service_grant      (service_grant),
     .service_drained    (service_drained),
-    .rsp_valid          (reply_valid),
-    .rsp_data           (reply_data),
+    .pick_valid         (pick_valid),
+    .pick_data          (pick_data),
     .marker_slot_free   (marker_slot_free),
     .marker_reserve     (marker_reserve),
-    .retire_valid       (retire_valid),
+    .retire_request     (retire_request),
     .retire_slice       (retire_slice),
     .retire_desc        (retire_desc),
     .retire_taken       (retire_taken),
-    .inject_valid       (inject_valid),
+    .inject_request     (inject_request),
     .inject_query       (inject_query),
     .inject_handle      (inject_handle),
-    .inject_taken       (inject_taken),
     .force_done         (force_done),
     .force_accepted     (force_accepted),
     .query_done         (query_done),
     .query_flag         (query_flag),
     .query_in_range     (query_in_range),
-    .tracker_read_valid (tracker_read_valid),
+    .tracker_read_request (tracker_read_request),
     .tracker_read_index (tracker_read_index),
-    .tracker_read_taken (tracker_read_taken),
     .tracker_data_valid (tracker_data_valid),
     .tracker_data       (tracker_data)
   );

@@ -24,10 +24,9 @@ module tmu_completion
   output logic                    set_valid,
   output logic [11:0]             set_position,
 
-  input  logic                    inject_valid,
+  input  logic                    inject_request,
   input  logic                    inject_query,
   input  logic [HANDLE_W-1:0]     inject_handle,
-  output logic                    inject_taken,
   output logic                    force_done,
   output logic                    force_accepted,
   output logic                    query_done,
@@ -43,8 +42,10 @@ module tmu_completion
 );
 
   // --------------------------------------------------------------------------
-  // C0: skid buffer
+  // C0: skid buffer at the west edge
   // --------------------------------------------------------------------------
+  // Only the port is gated by the raw reset. A completion taken inside while
+  // the reset asserts is cleared with everything else.
   logic                skid_ready;
   logic                skid_push;
   logic                skid_pop;
@@ -54,7 +55,7 @@ module tmu_completion
   logic [1:0]          skid_count_next;
 
   assign cpl_ready = skid_ready & raw_rst_n;
-  assign skid_push = cpl_valid & cpl_ready;
+  assign skid_push = cpl_valid & skid_ready;
 
   tmu_gated_fifo #(
     .WIDTH (HANDLE_W),
@@ -82,7 +83,98 @@ module tmu_completion
   end
 
   // --------------------------------------------------------------------------
-  // C1 load: injected handle ahead of the skid buffer
+  // Crossing to the east strip
+  // --------------------------------------------------------------------------
+  // The checks stand beside the done flags in the east strip. A handle moves
+  // there between a register at each end of the wire, under credits for the
+  // arrival queue, which returns each freed place by a register.
+  localparam int ARRIVAL_DEPTH = 4;
+  localparam int ARRIVAL_W     = $clog2(ARRIVAL_DEPTH + 1);
+
+  logic [ARRIVAL_W-1:0] move_credits;
+  logic                 move_valid;
+  logic [HANDLE_W-1:0]  move_handle;
+  logic                 move_clk;
+  logic                 arrival_returned;
+
+  assign skid_pop = skid_valid & (move_credits != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      move_credits <= ARRIVAL_W'(ARRIVAL_DEPTH);
+      move_valid   <= 1'b0;
+    end else begin
+      move_credits <= move_credits - ARRIVAL_W'(skid_pop) + ARRIVAL_W'(arrival_returned);
+      move_valid   <= skid_pop;
+    end
+  end
+
+  tmu_clock_gate u_move_gate (
+    .clk       (clk),
+    .enable    (skid_pop),
+    .scan_en   (scan_en),
+    .gated_clk (move_clk)
+  );
+
+  always_ff @(posedge move_clk) begin
+    move_handle <= skid_head;
+  end
+
+  logic                 arrival_valid;
+  logic [HANDLE_W-1:0]  arrival_head;
+  logic                 arrival_pop;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [ARRIVAL_W-1:0] arrival_count;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  tmu_gated_fifo #(
+    .WIDTH (HANDLE_W),
+    .DEPTH (ARRIVAL_DEPTH)
+  ) u_arrival (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .push       (move_valid),
+    .push_data  (move_handle),
+    .pop        (arrival_pop),
+    .head_data  (arrival_head),
+    .head_valid (arrival_valid),
+    .count      (arrival_count)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_returned <= 1'b0;
+    end else begin
+      arrival_returned <= arrival_pop;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Injected handle, held until C1 takes it
+  // --------------------------------------------------------------------------
+  logic                inject_valid;
+  logic                inject_held_query;
+  logic [HANDLE_W-1:0] inject_held;
+  logic                inject_taken;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inject_valid <= 1'b0;
+    end else begin
+      inject_valid <= (inject_valid & !inject_taken) | inject_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (inject_request) begin
+      inject_held       <= inject_handle;
+      inject_held_query <= inject_query;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // C1 load: injected handle ahead of the arrival queue
   // --------------------------------------------------------------------------
   logic                c1_valid;
   logic                c1_forced;
@@ -96,9 +188,9 @@ module tmu_completion
 
   assign c1_open      = !c1_valid | c1_leave;
   assign inject_taken = c1_open & inject_valid;
-  assign skid_pop     = c1_open & !inject_valid & skid_valid;
-  assign c1_load      = inject_taken | skid_pop;
-  assign next_handle  = inject_valid ? inject_handle : skid_head;
+  assign arrival_pop  = c1_open & !inject_valid & arrival_valid;
+  assign c1_load      = inject_taken | arrival_pop;
+  assign next_handle  = inject_valid ? inject_held : arrival_head;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -108,7 +200,7 @@ module tmu_completion
     end else if (c1_open) begin
       c1_valid  <= c1_load;
       c1_forced <= inject_taken;
-      c1_query  <= inject_taken & inject_query;
+      c1_query  <= inject_taken & inject_held_query;
     end
   end
 

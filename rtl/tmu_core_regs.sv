@@ -32,29 +32,27 @@ module tmu_core_regs
   output logic [SVC_W-1:0]        service_op,
   input  logic [SLICES-1:0]       service_grant,
   input  logic [SLICES-1:0]       service_drained,
-  input  logic [SLICES-1:0]       rsp_valid,
-  input  logic [RSP_W-1:0]        rsp_data [SLICES],
+  input  logic [SLICES-1:0]       pick_valid,
+  input  logic [63:0]             pick_data [SLICES],
 
   input  logic                    marker_slot_free,
   output logic                    marker_reserve,
-  output logic                    retire_valid,
+  output logic                    retire_request,
   output logic [1:0]              retire_slice,
   output logic [7:0]              retire_desc,
   input  logic                    retire_taken,
 
-  output logic                    inject_valid,
+  output logic                    inject_request,
   output logic                    inject_query,
   output logic [HANDLE_W-1:0]     inject_handle,
-  input  logic                    inject_taken,
   input  logic                    force_done,
   input  logic                    force_accepted,
   input  logic                    query_done,
   input  logic                    query_flag,
   input  logic                    query_in_range,
 
-  output logic                    tracker_read_valid,
+  output logic                    tracker_read_request,
   output logic [10:0]             tracker_read_index,
-  input  logic                    tracker_read_taken,
   input  logic                    tracker_data_valid,
   input  logic [TRK_W-1:0]        tracker_data
 );
@@ -75,9 +73,13 @@ module tmu_core_regs
   // --------------------------------------------------------------------------
   // Command sequencer
   // --------------------------------------------------------------------------
+  // Every request to another unit leaves as a one-cycle pulse from a
+  // register, and every answer returns from a register, because those units
+  // stand across the die. The far side holds a request until it can serve it.
   typedef enum logic [3:0] {
     CMD_IDLE,
     CMD_SERVICE,
+    CMD_SERVICE_WAIT,
     CMD_DRAIN,
     CMD_REPLY,
     CMD_RESERVE,
@@ -103,6 +105,7 @@ module tmu_core_regs
   logic           register_write;
   logic           register_read;
   logic [3:0]     service_code;
+  logic [SVC_W-1:0] service_word;
   logic           reply_seen;
   logic [63:0]    reply_word;
 
@@ -129,40 +132,38 @@ module tmu_core_regs
   end
 
   always_comb begin
-    service_op = '0;
-    service_op[SVC_OP_LSB +: 4]    = service_code;
-    service_op[SVC_WAY_LSB +: 3]   = way;
-    service_op[SVC_INDEX_LSB +: 8] = index;
+    service_word = '0;
+    service_word[SVC_OP_LSB +: 4]    = service_code;
+    service_word[SVC_WAY_LSB +: 3]   = way;
+    service_word[SVC_INDEX_LSB +: 8] = index;
     if ((op == OP_DESC_WRITE) & second_half) begin
-      service_op[SVC_DATA_LSB +: 64] = {data[3], data[2]};
+      service_word[SVC_DATA_LSB +: 64] = {data[3], data[2]};
     end else if ((op == OP_DESC_WRITE) | (op == OP_WAY_WRITE)) begin
-      service_op[SVC_DATA_LSB +: 64] = {data[1], data[0]};
+      service_word[SVC_DATA_LSB +: 64] = {data[1], data[0]};
     end
   end
 
-  always_comb begin
-    service_valid = '0;
-    service_valid[slice] = (state == CMD_SERVICE);
-  end
-
-  assign reply_seen = rsp_valid[slice] & !rsp_data[slice][RSP_PROBE_BIT];
-  assign reply_word = rsp_data[slice][RSP_DATA_LSB +: 64];
-
-  assign marker_reserve     = (state == CMD_RESERVE) & marker_slot_free;
-  assign retire_valid       = (state == CMD_RETIRE);
   assign retire_slice       = slice;
   assign retire_desc        = index;
-  assign inject_valid       = (state == CMD_INJECT);
   assign inject_query       = (op == OP_TRACKER_READ);
   assign inject_handle      = inject_query ? {command[CMD_INDEX_LSB +: 12], 12'd0} : data[0][23:0];
-  assign tracker_read_valid = (state == CMD_TRACKER);
   assign tracker_read_index = command[CMD_INDEX_LSB +: 11];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state       <= CMD_IDLE;
-      second_half <= 1'b0;
+      state                <= CMD_IDLE;
+      second_half          <= 1'b0;
+      service_valid        <= '0;
+      marker_reserve       <= 1'b0;
+      retire_request       <= 1'b0;
+      inject_request       <= 1'b0;
+      tracker_read_request <= 1'b0;
     end else begin
+      service_valid        <= '0;
+      marker_reserve       <= 1'b0;
+      retire_request       <= 1'b0;
+      inject_request       <= 1'b0;
+      tracker_read_request <= 1'b0;
       case (state)
         CMD_IDLE: begin
           second_half <= 1'b0;
@@ -176,11 +177,16 @@ module tmu_core_regs
           end
         end
         CMD_SERVICE: begin
+          service_valid[slice] <= 1'b1;
+          state                <= CMD_SERVICE_WAIT;
+        end
+        CMD_SERVICE_WAIT: begin
           if (service_grant[slice]) begin
             if ((op == OP_WAY_READ) | (op == OP_DESC_READ) | (op == OP_COUNT_READ)) begin
               state <= CMD_REPLY;
             end else if ((op == OP_DESC_WRITE) & !second_half) begin
               second_half <= 1'b1;
+              state       <= CMD_SERVICE;
             end else begin
               state <= CMD_DRAIN;
             end
@@ -205,7 +211,9 @@ module tmu_core_regs
         end
         CMD_RESERVE: begin
           if (marker_slot_free) begin
-            state <= CMD_RETIRE;
+            marker_reserve <= 1'b1;
+            retire_request <= 1'b1;
+            state          <= CMD_RETIRE;
           end
         end
         CMD_RETIRE: begin
@@ -214,9 +222,10 @@ module tmu_core_regs
           end
         end
         CMD_INJECT: begin
-          if (inject_taken & inject_query) begin
+          inject_request <= 1'b1;
+          if (inject_query) begin
             state <= CMD_QUERY_WAIT;
-          end else if (inject_taken) begin
+          end else begin
             state <= CMD_FORCE_WAIT;
           end
         end
@@ -226,9 +235,8 @@ module tmu_core_regs
           end
         end
         CMD_TRACKER: begin
-          if (tracker_read_taken) begin
-            state <= CMD_TRACKER_WAIT;
-          end
+          tracker_read_request <= 1'b1;
+          state                <= CMD_TRACKER_WAIT;
         end
         CMD_TRACKER_WAIT: begin
           if (tracker_data_valid) begin
@@ -245,6 +253,36 @@ module tmu_core_regs
         end
       endcase
     end
+  end
+
+  // Service word held for the arbiters while the request is out
+  always_ff @(posedge clk) begin
+    if (state == CMD_SERVICE) begin
+      service_op <= service_word;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Slice replies
+  // --------------------------------------------------------------------------
+  // Each slice's reply is kept beside its pins, so the choice here is an OR of
+  // registers, itself registered before the sequencer and DATA see it. Only
+  // the slice of the current command can answer, one reply at a time.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reply_seen <= 1'b0;
+    end else begin
+      reply_seen <= |pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    logic [63:0] word;
+    word = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      word = word | (pick_data[s] & {64{pick_valid[s]}});
+    end
+    reply_word <= word;
   end
 
   // --------------------------------------------------------------------------

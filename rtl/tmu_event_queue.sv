@@ -123,9 +123,10 @@ module tmu_event_queue
   logic buffer_pop;
   logic buffer_valid;
 
+  // Only the port is gated by the raw reset, beside its pin
   assign buffer_push = reads_in_flight[1];
   assign evt_valid   = buffer_valid & raw_rst_n;
-  assign buffer_pop  = evt_valid & evt_ready;
+  assign buffer_pop  = buffer_valid & evt_ready;
 
   tmu_gated_fifo #(
     .WIDTH (EVT_W),
@@ -142,11 +143,17 @@ module tmu_event_queue
     .count      (buffer_count)
   );
 
+  // The count takes each transfer from a register, so that evt_ready, which
+  // arrives late in the cycle, meets no 32-bit carry
+  logic sent;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sent        <= 1'b0;
       events_sent <= '0;
     end else begin
-      if (buffer_pop) begin
+      sent <= buffer_pop;
+      if (sent) begin
         events_sent <= events_sent + 32'd1;
       end
     end

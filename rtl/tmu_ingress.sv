@@ -16,7 +16,7 @@ module tmu_ingress
   output logic                    hdr_ready,
   input  logic [HDR_W-1:0]        hdr_data,
 
-  input  logic                    retire_valid,
+  input  logic                    retire_request,
   input  logic [1:0]              retire_slice,
   input  logic [7:0]              retire_desc,
   output logic                    retire_taken,
@@ -41,8 +41,10 @@ module tmu_ingress
   logic [1:0]       skid_count;
   logic [1:0]       skid_count_next;
 
+  // Only the port is gated by the raw reset. A header taken inside while the
+  // reset asserts is cleared with everything else.
   assign hdr_ready = skid_ready & raw_rst_n;
-  assign skid_push = hdr_valid & hdr_ready;
+  assign skid_push = hdr_valid & skid_ready;
 
   tmu_gated_fifo #(
     .WIDTH (HDR_W),
@@ -132,6 +134,9 @@ module tmu_ingress
   logic [11:0]         reserved_base;
   logic [11:0]         reserved_plus;
   logic                reservation_free;
+  logic                retire_valid;
+  logic [1:0]          retire_held_slice;
+  logic [7:0]          retire_held_desc;
   logic                header_ready;
   logic                retire_ready;
   logic                same_bus;
@@ -169,16 +174,34 @@ module tmu_ingress
   // A count of 2048 sets bit 11 and closes the reservations
   assign reservation_free = !reserved[11];
 
+  // The register unit sends a retire request as a one-cycle pulse from the
+  // far side of the die, and it waits here until it leaves T2
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid <= 1'b0;
+      retire_taken <= 1'b0;
+    end else begin
+      retire_valid <= (retire_valid & !retire_go) | retire_request;
+      retire_taken <= retire_go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (retire_request) begin
+      retire_held_slice <= retire_slice;
+      retire_held_desc  <= retire_desc;
+    end
+  end
+
   // A retire request leaves beside a header on the other bus, or in a cycle
   // with no header. After eight cycles of waiting it goes ahead of a header
   // on its own bus, so that retires cost no header slot at full rate.
   assign header_ready   = t1_valid & has_credit[t1_slice] & reservation_free;
-  assign retire_ready   = retire_valid & has_credit[retire_slice];
-  assign same_bus       = (retire_slice[0] == t1_slice[0]);
+  assign retire_ready   = retire_valid & has_credit[retire_held_slice];
+  assign same_bus       = (retire_held_slice[0] == t1_slice[0]);
   assign retire_overdue = retire_wait[3];
   assign retire_go      = retire_ready & (!header_ready | !same_bus | retire_overdue);
   assign header_go      = header_ready & !(retire_go & same_bus);
-  assign retire_taken   = retire_go;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -193,7 +216,7 @@ module tmu_ingress
   always_comb begin
     retire_word = '0;
     retire_word[LK_RETIRE_BIT]      = 1'b1;
-    retire_word[LK_BUCKET_LSB +: 8] = retire_desc;
+    retire_word[LK_BUCKET_LSB +: 8] = retire_held_desc;
   end
 
   always_comb begin
@@ -202,7 +225,7 @@ module tmu_ingress
       sent[t1_slice] = 1'b1;
     end
     if (retire_go) begin
-      sent[retire_slice] = 1'b1;
+      sent[retire_held_slice] = 1'b1;
     end
   end
 
@@ -224,19 +247,23 @@ module tmu_ingress
     end
   end
 
+  logic [SLICES-1:0] bus_valid;
+  logic [LK_W-1:0]   bus_north;
+  logic [LK_W-1:0]   bus_south;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lk_valid <= '0;
+      bus_valid <= '0;
     end else begin
-      lk_valid <= sent;
+      bus_valid <= sent;
     end
   end
 
   // Slices 0 and 2 take the north bus, slices 1 and 3 the south bus
-  assign load_north = (retire_go & !retire_slice[0]) | (header_go & !t1_slice[0]);
-  assign load_south = (retire_go & retire_slice[0]) | (header_go & t1_slice[0]);
-  assign north_word = (retire_go & !retire_slice[0]) ? retire_word : t1_lookup;
-  assign south_word = (retire_go & retire_slice[0]) ? retire_word : t1_lookup;
+  assign load_north = (retire_go & !retire_held_slice[0]) | (header_go & !t1_slice[0]);
+  assign load_south = (retire_go & retire_held_slice[0]) | (header_go & t1_slice[0]);
+  assign north_word = (retire_go & !retire_held_slice[0]) ? retire_word : t1_lookup;
+  assign south_word = (retire_go & retire_held_slice[0]) ? retire_word : t1_lookup;
 
   tmu_clock_gate u_north_gate (
     .clk       (clk),
@@ -253,11 +280,49 @@ module tmu_ingress
   );
 
   always_ff @(posedge north_clk) begin
-    lk_data_north <= north_word;
+    bus_north <= north_word;
   end
 
   always_ff @(posedge south_clk) begin
-    lk_data_south <= south_word;
+    bus_south <= south_word;
+  end
+
+  // --------------------------------------------------------------------------
+  // T3: bus registers between the slices of each strip
+  // --------------------------------------------------------------------------
+  // The west strip is too far from the slice pins for one cycle, so each bus
+  // is registered again in its strip, between its two slices.
+  logic north_repeat_clk;
+  logic south_repeat_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lk_valid <= '0;
+    end else begin
+      lk_valid <= bus_valid;
+    end
+  end
+
+  tmu_clock_gate u_north_repeat_gate (
+    .clk       (clk),
+    .enable    (bus_valid[0] | bus_valid[2]),
+    .scan_en   (scan_en),
+    .gated_clk (north_repeat_clk)
+  );
+
+  tmu_clock_gate u_south_repeat_gate (
+    .clk       (clk),
+    .enable    (bus_valid[1] | bus_valid[3]),
+    .scan_en   (scan_en),
+    .gated_clk (south_repeat_clk)
+  );
+
+  always_ff @(posedge north_repeat_clk) begin
+    lk_data_north <= bus_north;
+  end
+
+  always_ff @(posedge south_repeat_clk) begin
+    lk_data_south <= bus_south;
   end
 
 endmodule

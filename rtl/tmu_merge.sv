@@ -28,92 +28,118 @@ module tmu_merge
   output logic [7:0]              marker_desc,
   output logic [11:0]             marker_position,
 
-  input  logic                    tracker_read_valid,
+  input  logic                    tracker_read_request,
   input  logic [10:0]             tracker_read_index,
-  output logic                    tracker_read_taken,
   output logic                    tracker_data_valid,
   output logic [TRK_W-1:0]        tracker_data
 );
 
   // --------------------------------------------------------------------------
-  // Receive buffers
+  // Slice word inside the top
   // --------------------------------------------------------------------------
-  // Each buffer is a capture register on the slice port and a hold register
-  // behind it. The capture register loads whenever the ready it sent was high,
-  // so the long slice wires reach only data inputs.
-  logic [SLICES-1:0] capture_valid;
-  logic [OUT_W-1:0]  capture_data [SLICES];
-  logic [SLICES-1:0] hold_valid;
-  logic [OUT_W-1:0]  hold_data [SLICES];
+  // Status bit 3 is zero in every code, and the slice drives it from a tie,
+  // so the top keeps the word without it.
+  localparam int WORD_W         = OUT_W - 1;
+  localparam int WORD_MARKER    = WORD_W - 1;
+  localparam int WORD_TAG_LSB   = OUT_TAG_LSB - 1;
+  localparam int WORD_STATUS    = OUT_STATUS_LSB;
+  localparam int WORD_ATTR_LSB  = OUT_ATTR_LSB;
+  localparam int WORD_DESC_LSB  = OUT_DESC_LSB;
+  localparam int WORD_KIND_BIT  = OUT_KIND_BIT;
+  localparam int WORD_ADDR_LSB  = OUT_ADDR_LSB;
+
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic logic [WORD_W-1:0] slice_word(input logic [OUT_W-1:0] data);
+    return {data[OUT_W-1:OUT_STATUS_LSB + 4], data[OUT_STATUS_LSB + 2:0]};
+  endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // --------------------------------------------------------------------------
+  // Receive path
+  // --------------------------------------------------------------------------
+  // A register beside each slice's pins takes the slice word, and the word
+  // crosses to a queue beside the merge in the east strip. The pin side
+  // keeps credits for that queue and raises out_ready only while one is
+  // free after this cycle's transfer, so out_ready stays a local register.
+  // Each freed place returns by a register at the east end.
+  localparam int RECEIVE_DEPTH = 3;
+  localparam int RECEIVE_W     = $clog2(RECEIVE_DEPTH + 1);
+
   logic [SLICES-1:0] head_valid;
+  logic [WORD_W-1:0] head_data [SLICES];
   logic [SLICES-1:0] head_marker;
   logic [SLICES-1:0] head_ok;
   logic [7:0]        head_desc [SLICES];
   logic [SLICES-1:0] pop;
+  logic [SLICES-1:0] pop_returned;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pop_returned <= '0;
+    end else begin
+      pop_returned <= pop;
+    end
+  end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_receive
-    logic             capture_popped;
-    logic             capture_moves;
-    logic             capture_stays;
-    logic             hold_next;
-    logic             capture_next;
-    logic             capture_clk;
-    logic             hold_clk;
-    logic [OUT_W-1:0] capture_store;
-    logic [OUT_W-1:0] hold_store;
+    logic [RECEIVE_W-1:0] credits;
+    logic [RECEIVE_W-1:0] credits_next;
+    logic                 taken;
+    logic                 pin_valid;
+    logic [WORD_W-1:0]    pin_store;
+    logic                 pin_clk;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [RECEIVE_W-1:0] queue_count;
+    /* verilator lint_on UNUSEDSIGNAL */
 
-    assign capture_data[s] = capture_store;
-    assign hold_data[s]    = hold_store;
-
-    // Narrow copies of the head's fields for the choice
-    assign head_valid[s]  = hold_valid[s] | capture_valid[s];
-    assign head_marker[s] = hold_valid[s] ? hold_store[OUT_MARKER_BIT]
-                                          : capture_store[OUT_MARKER_BIT];
-    assign head_ok[s]     = hold_valid[s] ? (hold_store[OUT_STATUS_LSB +: 4] == ST_OK)
-                                          : (capture_store[OUT_STATUS_LSB +: 4] == ST_OK);
-    assign head_desc[s]   = hold_valid[s] ? hold_store[OUT_DESC_LSB +: 8]
-                                          : capture_store[OUT_DESC_LSB +: 8];
-
-    assign capture_popped = pop[s] & !hold_valid[s];
-    assign capture_moves  = capture_valid[s] & !capture_popped & (!hold_valid[s] | pop[s]);
-    assign capture_stays  = capture_valid[s] & !capture_popped & hold_valid[s] & !pop[s];
-    assign hold_next      = (hold_valid[s] & !pop[s]) | capture_moves;
-    assign capture_next   = capture_stays | (out_valid[s] & out_ready[s]);
+    // Pin side
+    assign taken        = out_valid[s] & out_ready[s];
+    assign credits_next = credits - RECEIVE_W'(taken) + RECEIVE_W'(pop_returned[s]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        hold_valid[s]    <= 1'b0;
-        capture_valid[s] <= 1'b0;
-        out_ready[s]     <= 1'b0;
+        credits      <= RECEIVE_W'(RECEIVE_DEPTH);
+        out_ready[s] <= 1'b0;
+        pin_valid    <= 1'b0;
       end else begin
-        hold_valid[s]    <= hold_next;
-        capture_valid[s] <= capture_next;
-        out_ready[s]     <= !(hold_next & capture_next);
+        credits      <= credits_next;
+        out_ready[s] <= (credits_next != '0);
+        pin_valid    <= taken;
       end
     end
 
-    // A staying capture entry implies that ready was low
-    tmu_clock_gate u_capture_gate (
+    // The pin register loads whenever the ready it sent was high, so the
+    // slice's output wires reach only data inputs
+    tmu_clock_gate u_pin_gate (
       .clk       (clk),
       .enable    (out_ready[s]),
       .scan_en   (scan_en),
-      .gated_clk (capture_clk)
+      .gated_clk (pin_clk)
     );
 
-    always_ff @(posedge capture_clk) begin
-      capture_store <= out_data[s];
+    always_ff @(posedge pin_clk) begin
+      pin_store <= slice_word(out_data[s]);
     end
 
-    tmu_clock_gate u_hold_gate (
-      .clk       (clk),
-      .enable    (capture_moves),
-      .scan_en   (scan_en),
-      .gated_clk (hold_clk)
+    // East side
+    tmu_gated_fifo #(
+      .WIDTH (WORD_W),
+      .DEPTH (RECEIVE_DEPTH)
+    ) u_queue (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .push       (pin_valid),
+      .push_data  (pin_store),
+      .pop        (pop[s]),
+      .head_data  (head_data[s]),
+      .head_valid (head_valid[s]),
+      .count      (queue_count)
     );
 
-    always_ff @(posedge hold_clk) begin
-      hold_store <= capture_store;
-    end
+    assign head_marker[s] = head_data[s][WORD_MARKER];
+    assign head_ok[s]     = (head_data[s][WORD_STATUS +: 3] == 3'(ST_OK));
+    assign head_desc[s]   = head_data[s][WORD_DESC_LSB +: 8];
   end
 
   // --------------------------------------------------------------------------
@@ -178,31 +204,25 @@ module tmu_merge
 
   assign pop = result_grant | marker_grant;
 
-  assign marker_push     = |marker_grant;
-  assign marker_slice    = marker_choice;
-  assign marker_desc     = head_desc[marker_choice];
-  assign marker_position = tail;
-
   // --------------------------------------------------------------------------
   // Merge register and tail
   // --------------------------------------------------------------------------
   // The merge register keeps the slice word with its slice and position. The
   // handle and the masking are formed behind it, to keep the 4:1 choice short.
-  localparam int MERGE_W = OUT_W - 1 + 2 + 12;
+  localparam int MERGE_W = WORD_W - 1 + 2 + 12;
 
-  logic [OUT_W-1:0]   chosen;
+  logic [WORD_W-1:0]  chosen;
   logic               chosen_ok;
   logic [MERGE_W-1:0] merge_data;
   logic [TRK_W-1:0]   record;
   logic               merge_clk;
+  logic               allocating;
 
-  // One AND-OR over the eight registers, with no select in front of it
+  // One AND-OR over the four queue heads
   always_comb begin
     chosen = '0;
     for (int s = 0; s < SLICES; s++) begin
-      chosen = chosen
-               | ({OUT_W{result_grant[s] & hold_valid[s]}} & hold_data[s])
-               | ({OUT_W{result_grant[s] & !hold_valid[s]}} & capture_data[s]);
+      chosen = chosen | ({WORD_W{result_grant[s]}} & head_data[s]);
     end
   end
 
@@ -210,21 +230,20 @@ module tmu_merge
 
   always_comb begin
     record = '0;
-    record[TRK_TAG_LSB +: 28]  = chosen[OUT_TAG_LSB +: 28];
-    record[TRK_KIND_BIT]       = chosen[OUT_KIND_BIT];
+    record[TRK_TAG_LSB +: 28]  = chosen[WORD_TAG_LSB +: 28];
+    record[TRK_KIND_BIT]       = chosen[WORD_KIND_BIT];
     record[TRK_SLICE_LSB +: 2] = grant_slice;
-    record[TRK_DESC_LSB +: 8]  = chosen[OUT_DESC_LSB +: 8];
+    record[TRK_DESC_LSB +: 8]  = chosen[WORD_DESC_LSB +: 8];
   end
 
-  assign allocate           = granted & chosen_ok;
-  assign reservation_return = granted & !chosen_ok;
+  assign allocating = granted & chosen_ok;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tail        <= '0;
       merge_valid <= 1'b0;
     end else begin
-      if (allocate) begin
+      if (allocating) begin
         tail <= tail + 12'd1;
       end
       if (!merge_valid | merge_advance) begin
@@ -241,37 +260,61 @@ module tmu_merge
   );
 
   always_ff @(posedge merge_clk) begin
-    merge_data <= {tail, grant_slice, chosen[OUT_W-2:0]};
+    merge_data <= {tail, grant_slice, chosen[WORD_W-2:0]};
+  end
+
+  // Allocations, returns and markers leave for the serializer and the
+  // dispatch from registers, one cycle after the merge. The serializer's
+  // count and the dispatch's reservations then lag the tail by a cycle,
+  // which only delays a retirement or a free reservation.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      allocate           <= 1'b0;
+      reservation_return <= 1'b0;
+      marker_push        <= 1'b0;
+    end else begin
+      allocate           <= allocating;
+      reservation_return <= granted & !chosen_ok;
+      marker_push        <= |marker_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|marker_grant) begin
+      marker_slice    <= marker_choice;
+      marker_desc     <= head_desc[marker_choice];
+      marker_position <= tail;
+    end
   end
 
   // --------------------------------------------------------------------------
   // Result and handle
   // --------------------------------------------------------------------------
-  logic [OUT_W-2:0] merged;
-  logic             merged_ok;
+  logic [WORD_W-2:0]   merged;
+  logic                merged_ok;
   logic [HANDLE_W-1:0] handle;
   logic [RES_W-1:0]    result;
 
-  assign merged    = merge_data[OUT_W-2:0];
-  assign merged_ok = (merged[OUT_STATUS_LSB +: 4] == ST_OK);
+  assign merged    = merge_data[WORD_W-2:0];
+  assign merged_ok = (merged[WORD_STATUS +: 3] == 3'(ST_OK));
 
   always_comb begin
     handle = '0;
     handle[HND_POS_LSB +: 12]  = merge_data[MERGE_W-1 -: 12];
-    handle[HND_SLICE_LSB +: 2] = merge_data[OUT_W-1 +: 2];
-    handle[HND_DESC_LSB +: 8]  = merged[OUT_DESC_LSB +: 8];
-    handle[HND_KIND_BIT]       = merged[OUT_KIND_BIT];
+    handle[HND_SLICE_LSB +: 2] = merge_data[WORD_W-1 +: 2];
+    handle[HND_DESC_LSB +: 8]  = merged[WORD_DESC_LSB +: 8];
+    handle[HND_KIND_BIT]       = merged[WORD_KIND_BIT];
     handle[HND_PARITY_BIT]     = ^handle;
   end
 
   always_comb begin
     result = '0;
-    result[RES_TAG_LSB +: 32]    = merged[OUT_TAG_LSB +: 32];
-    result[RES_STATUS_LSB +: 4]  = merged[OUT_STATUS_LSB +: 4];
+    result[RES_TAG_LSB +: 32]   = merged[WORD_TAG_LSB +: 32];
+    result[RES_STATUS_LSB +: 3] = merged[WORD_STATUS +: 3];
     if (merged_ok) begin
-      result[RES_ATTR_LSB +: 4]    = merged[OUT_ATTR_LSB +: 4];
+      result[RES_ATTR_LSB +: 4]    = merged[WORD_ATTR_LSB +: 4];
       result[RES_HANDLE_LSB +: 24] = handle;
-      result[RES_ADDR_LSB +: 64]   = merged[OUT_ADDR_LSB +: 64];
+      result[RES_ADDR_LSB +: 64]   = merged[WORD_ADDR_LSB +: 64];
     end
   end
 
@@ -284,8 +327,9 @@ module tmu_merge
   logic       output_pop;
 
   assign merge_advance = merge_valid & (output_count != 2'd3);
+  // Only the port is gated by the raw reset, beside its pin
   assign res_valid     = output_valid & raw_rst_n;
-  assign output_pop    = res_valid & res_ready;
+  assign output_pop    = output_valid & res_ready;
 
   tmu_gated_fifo #(
     .WIDTH (RES_W),
@@ -305,6 +349,7 @@ module tmu_merge
   // --------------------------------------------------------------------------
   // Tracker
   // --------------------------------------------------------------------------
+  logic             read_pending;
   logic             read_go;
   logic [3:0]       read_wait;
   logic             ram_enable;
@@ -316,34 +361,36 @@ module tmu_merge
   logic             pins_clk;
   logic             data_clk;
 
-  // A waiting read takes the merge cycle after 16 cycles of results
-  assign force_read         = tracker_read_valid & (read_wait == 4'd15);
-  assign read_go            = tracker_read_valid & !granted;
-  assign tracker_read_taken = read_go;
+  // A read request waits here. It takes a merge cycle with no result, or the
+  // merge cycle after 16 cycles of results.
+  assign force_read = read_pending & (read_wait == 4'd15);
+  assign read_go    = read_pending & !granted;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_wait  <= '0;
-      read_stage <= '0;
-      ram_enable <= 1'b0;
-      ram_write  <= 1'b0;
+      read_pending <= 1'b0;
+      read_wait    <= '0;
+      read_stage   <= '0;
+      ram_enable   <= 1'b0;
+      ram_write    <= 1'b0;
     end else begin
-      read_wait  <= (tracker_read_valid & !read_go) ? read_wait + 4'd1 : 4'd0;
-      read_stage <= {read_stage[0], read_go};
-      ram_enable <= allocate | read_go;
-      ram_write  <= allocate;
+      read_pending <= (read_pending & !read_go) | tracker_read_request;
+      read_wait    <= (read_pending & !read_go) ? read_wait + 4'd1 : 4'd0;
+      read_stage   <= {read_stage[0], read_go};
+      ram_enable   <= allocating | read_go;
+      ram_write    <= allocating;
     end
   end
 
   tmu_clock_gate u_pins_gate (
     .clk       (clk),
-    .enable    (allocate | read_go),
+    .enable    (allocating | read_go),
     .scan_en   (scan_en),
     .gated_clk (pins_clk)
   );
 
   always_ff @(posedge pins_clk) begin
-    ram_address    <= allocate ? tail[10:0] : tracker_read_index;
+    ram_address    <= allocating ? tail[10:0] : tracker_read_index;
     ram_write_data <= record;
   end
 

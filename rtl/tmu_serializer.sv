@@ -31,8 +31,8 @@ module tmu_serializer
   output logic [SLICES-1:0]       probe_valid,
   output logic [7:0]              probe_desc,
   input  logic [SLICES-1:0]       probe_grant,
-  input  logic [SLICES-1:0]       rsp_valid,
-  input  logic [RSP_W-1:0]        rsp_data [SLICES],
+  input  logic [SLICES-1:0]       probe_seen,
+  input  logic [SLICES-1:0]       probe_zero,
 
   input  logic [7:0]              err_count [SLICES],
   input  logic [7:0]              err_desc [SLICES],
@@ -160,6 +160,7 @@ module tmu_serializer
   logic              retire_second;
   logic              crossing;
   logic [11:0]       outstanding_next;
+  logic [1:0]        retiring;
 
   assign head_group      = head[10:3];
   assign head_offset     = head[2:0];
@@ -175,20 +176,30 @@ module tmu_serializer
   assign retire_second = retire_first & (outstanding[11:1] != 11'd0) & second_done
                          & !(marker_valid & (stop_position == second_position));
 
-  assign retired_positions = {retire_second, retire_first & !retire_second};
+  assign retiring = {retire_second, retire_first & !retire_second};
   assign crossing          = ((head_offset == 3'd7) & retire_first)
                              | ((head_offset == 3'd6) & retire_second);
 
   // The four possible counts are formed from the register, and the late
   // retire and allocate decisions only select one
   always_comb begin
-    case ({allocate, retired_positions})
+    case ({allocate, retiring})
       3'b001:  outstanding_next = outstanding - 12'd1;
       3'b010:  outstanding_next = outstanding - 12'd2;
       3'b100:  outstanding_next = outstanding + 12'd1;
       3'b110:  outstanding_next = outstanding - 12'd1;
       default: outstanding_next = outstanding;
     endcase
+  end
+
+  // The dispatch's reservation count takes the retirements from a register
+  // here, at the east end of its wire
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retired_positions <= '0;
+    end else begin
+      retired_positions <= retiring;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -315,8 +326,8 @@ module tmu_serializer
 
   assign probe_slice = marker_entry[21:20];
   assign probe_desc  = marker_entry[19:12];
-  assign reply_seen  = rsp_valid[probe_slice] & rsp_data[probe_slice][RSP_PROBE_BIT];
-  assign reply_zero  = (rsp_data[probe_slice][RSP_DATA_LSB +: 16] == 16'd0);
+  assign reply_seen  = probe_seen[probe_slice];
+  assign reply_zero  = probe_zero[probe_slice];
 
   always_comb begin
     probe_valid = '0;
@@ -360,6 +371,8 @@ module tmu_serializer
   // Underflow events
   // --------------------------------------------------------------------------
   logic [7:0]        reported [SLICES];
+  logic [7:0]        count_seen [SLICES];
+  logic [7:0]        desc_seen [SLICES];
   logic [SLICES-1:0] underflow_pending;
   logic [SLICES-1:0] underflow_sent;
   logic [1:0]        underflow_slice;
@@ -368,7 +381,7 @@ module tmu_serializer
   always_comb begin
     underflow_slice = '0;
     for (int s = SLICES - 1; s >= 0; s--) begin
-      underflow_pending[s] = (err_count[s] != reported[s]);
+      underflow_pending[s] = (count_seen[s] != reported[s]);
       if (underflow_pending[s]) begin
         underflow_slice = 2'(s);
       end
@@ -383,6 +396,19 @@ module tmu_serializer
   end
 
   for (genvar s = 0; s < SLICES; s++) begin : g_reported
+    // East copies of the slice's error count, taken from the pin registers
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_seen[s] <= '0;
+      end else begin
+        count_seen[s] <= err_count[s];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      desc_seen[s] <= err_desc[s];
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         reported[s] <= '0;
@@ -414,7 +440,7 @@ module tmu_serializer
     end else begin
       event_fields[EVT_CODE_LSB +: 4]  = EV_UNDERFLOW;
       event_fields[EVT_SLICE_LSB +: 2] = underflow_slice;
-      event_fields[EVT_DESC_LSB +: 8]  = err_desc[underflow_slice];
+      event_fields[EVT_DESC_LSB +: 8]  = desc_seen[underflow_slice];
     end
   end
 

@@ -33,7 +33,6 @@ module tmu_service_arb
   logic                has_credit;
   logic                send;
   logic [SVC_W-1:0]    op;
-  logic                data_clk;
 
   // --------------------------------------------------------------------------
   // Credits
@@ -52,22 +51,47 @@ module tmu_service_arb
   end
 
   // --------------------------------------------------------------------------
+  // Register operation held here
+  // --------------------------------------------------------------------------
+  // The register unit sends a one-cycle request and waits for the registered
+  // grant, so the operation waits in this register until it is chosen.
+  logic             register_pending;
+  logic [SVC_W-1:0] register_held;
+  logic             register_send;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      register_pending <= 1'b0;
+      register_grant   <= 1'b0;
+    end else begin
+      register_pending <= (register_pending & !register_send) | register_valid;
+      register_grant   <= register_send;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (register_valid) begin
+      register_held <= register_op;
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Choice: probe, then register operation, then decrement
   // --------------------------------------------------------------------------
   // Probes and register operations are rare and one at a time, so the fixed
   // order cannot starve the decrements.
   assign probe_grant     = has_credit & probe_valid;
-  assign register_grant  = has_credit & register_valid & !probe_valid;
-  assign decrement_grant = has_credit & decrement_valid & !probe_valid & !register_valid;
-  assign send            = probe_grant | register_grant | decrement_grant;
+  assign register_send   = has_credit & register_pending & !probe_valid;
+  assign decrement_grant = has_credit & decrement_valid & !probe_valid & !register_pending;
+  assign send            = probe_grant | register_send | decrement_grant;
 
   always_comb begin
     op = '0;
     if (probe_valid) begin
       op[SVC_OP_LSB +: 4]    = SV_PROBE;
       op[SVC_INDEX_LSB +: 8] = probe_desc;
-    end else if (register_valid) begin
-      op = register_op;
+    end else if (register_pending) begin
+      op = register_held;
     end else begin
       op[SVC_OP_LSB +: 4]    = SV_DECREMENT;
       op[SVC_INDEX_LSB +: 8] = decrement_desc;
@@ -75,25 +99,45 @@ module tmu_service_arb
   end
 
   // --------------------------------------------------------------------------
-  // Slice bus register
+  // Channel register and slice bus register
   // --------------------------------------------------------------------------
+  // The arbiter stands with its sources in the east strip. The operation
+  // crosses to the slice between two registers, one at each end of the wire.
+  logic             channel_valid;
+  logic [SVC_W-1:0] channel_data;
+  logic             channel_clk;
+  logic             bus_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      svc_valid <= 1'b0;
+      channel_valid <= 1'b0;
+      svc_valid     <= 1'b0;
     end else begin
-      svc_valid <= send;
+      channel_valid <= send;
+      svc_valid     <= channel_valid;
     end
   end
 
-  tmu_clock_gate u_data_gate (
+  tmu_clock_gate u_channel_gate (
     .clk       (clk),
     .enable    (send),
     .scan_en   (scan_en),
-    .gated_clk (data_clk)
+    .gated_clk (channel_clk)
   );
 
-  always_ff @(posedge data_clk) begin
-    svc_data <= op;
+  always_ff @(posedge channel_clk) begin
+    channel_data <= op;
+  end
+
+  tmu_clock_gate u_bus_gate (
+    .clk       (clk),
+    .enable    (channel_valid),
+    .scan_en   (scan_en),
+    .gated_clk (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    svc_data <= channel_data;
   end
 
 endmodule

@@ -11,11 +11,14 @@ Flow runs
 1 Runs
 ======
 
-Every run below stops at placement, with ideal clocks. Timing is at the
-slow corner (setup) and the fast corner (hold) with the long-life derates
-and 30 ps of setup uncertainty. Utilization counts cells, taps and macros
-over the core. No run reached global routing, so overflow and DRC are not
-measured; hold is the ideal-clock reading before any hold repair.
+Timing is at the slow corner (setup) and the fast corner (hold) with the
+long-life derates and 30 ps of setup uncertainty. Utilization counts cells,
+taps and macros over the core. The S and T runs stop at placement, with
+ideal clocks, so their hold is the ideal-clock reading before any hold
+repair and they have no overflow or DRC figure. The slice's back-end runs
+(C, R and E) carry the figures of their last stage, with placement
+parasitics after the tree, global-route parasitics at global route and
+extracted parasitics after detailed routing.
 
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 Run  Level       Outline (um)       Cells   Area um2  Util   WNS ps  TNS ps    Hold ps  Overflow  DRC      Record
@@ -25,11 +28,23 @@ S2   tmu_slice   85.050 x 170.100   24,078  3,501.8   57.6%  +14.0   0         -
 S3   tmu_slice   86.238 x 172.530   24,155  3,507.4   56.0%  +42.9   0         -14.4    not run   not run  slice_outline.rst
 S4   tmu_slice   86.238 x 172.530   21,822  3,187.3   53.8%  +15.8   0         -13.9    not run   not run  slice_outline.rst
 S5   tmu_slice   84.564 x 169.020   21,766  3,180.6   56.0%  +15.4   0         -16.2    not run   not run  slice_outline.rst
+S6   tmu_slice   84.564 x 169.020   22,530  3,292.3   56.8%  +16.3   0         -16.2    not run   not run  slice_scan_out.rst
+C7   tmu_slice   84.564 x 169.020   24,629  3,598.4   59.0%  +2.6    0         -1.0     not run   not run  slice_clock_tree.rst
+G1   tmu_slice   84.564 x 169.020   24,739  3,610.2   59.1%  -2.7    -2.7      -0.7     0         not run  slice_route.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
+T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst
+T4   sacele_tmu  300.348 x 390.420  --      --        --     --      --        --       not run   not run  top_pipelining.rst
+T5   sacele_tmu  300.348 x 390.420  55,385  8,390.1   60.4%  -337.2  -113,289  -17.5    not run   not run  top_pipelining.rst
+T6   sacele_tmu  300.348 x 390.420  --      --        --     --      --        --       not run   not run  top_pipelining.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
-Cells exclude taps and macros. Area is standard-cell area. T1 stopped on
+Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
+the scan outputs' old drivers removed and the scan enable buffered. C7 is
+the clock tree of S6 after setup and hold repair, and G1 its global route
+after repair (the routing runs are in their records). Hold for C7 and G1
+is read with the slow and fast derates both applied, about 10 ps
+pessimistic at the fast corner. T1 stopped on
 four unconstrained endpoints and was measured from a copy in which that
 check only reports. T2 rebuilt every buffer tree before repair and was
 stopped inside repair at -1,939.7 ps, so it has no placed figures. The top

@@ -19,7 +19,7 @@
   localparam logic [3:0] EV_UNDERFLOW = 4'd3;
 
   localparam int  TRACKER      = 2048;
-  localparam int  LATENCY      = 13;
+  localparam int  LATENCY      = 15;
   localparam int  LATENCY_MAX  = 18;
   localparam int  SWEEP_CYCLES = 263;    // slice reset to sweep_done
   localparam int  SYNC_CYCLES  = 2;      // core reset synchronizer

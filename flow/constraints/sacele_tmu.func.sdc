@@ -98,10 +98,23 @@ set_input_delay  {*}$fabric_edge -max 380 [get_ports {scan_in[19]}]
 set_input_delay  {*}$fabric_edge -min 0   [get_ports {scan_in[19]}]
 set_output_delay {*}$fabric_edge -max 520 [get_ports {scan_out[19]}]
 set_output_delay {*}$fabric_edge -min 0   [get_ports {scan_out[19]}]
+# Scan data moves only while scan_en is high, which this mode holds low, and
+# shift mode times it at 10 ns. The chains of the south slices cross the die
+# from the north edge, so setup is not checked on the scan ports here. Hold
+# stays checked.
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
+# Each reset clears its synchronizer asynchronously, and the assertion is
+# held for several cycles, so the path on through the clear-to-output arc
+# into the synchronous reset tree needs no single cycle. The release reaches
+# that tree as a clocked path from the synchronizer's last register. The
+# arcs are disabled on both synchronizers' registers for that reason.
+set_disable_timing -from RESETN -to QN [get_cells {u_core_reset.stage* u_fabric_reset.stage*}]
+
 # core_rst_n is asserted without a clock. It reaches its synchronizer and
 # gates the core ready and valid outputs directly, so every path from it is
 # bounded to one core period, less the output budget at a port.

@@ -86,9 +86,9 @@ foreach name $slices {x y orientation} [list \
 # ----------------------------------------------------------------------------
 
 # The tracker stands against the east edge with its pins facing west, so
-# the merge writes it from its west side and the result wires pass its
-# ends. The two event words stand below it, also facing west, beside the
-# event output registers.
+# the merge writes it from its west side. The two event words stand below
+# it, also facing west, and their read data rises to the event output
+# registers beside the pins north of the tracker.
 set trackers [macros_of fakeram7_2048x39]
 set events   [macros_of fakeram7_256x32]
 set tracker_width  20.330
@@ -110,22 +110,34 @@ foreach name $events {
 # Pins
 # ----------------------------------------------------------------------------
 
-# Headers and completions enter on the west edge, results leave on the east
-# edge north of the tracker and events south of it, and the register port
-# is on the south edge. core_clk enters at the middle of the north edge
-# with the scan and test pins around it.
+# Headers and completions enter on the west edge, results and events leave
+# on the east edge north of the tracker, and the register port is on the
+# south edge. core_clk and core_rst_n enter at the middle of the north edge
+# with the scan and test pins around them.
 set core_clk_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name core_clk -layer M5 -location [list $core_clk_x $die_height] -pin_size {0.024 0.240}
+place_pin -pin_name core_clk   -layer M5 -location [list $core_clk_x $die_height] -pin_size {0.024 0.240}
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$core_clk_x + 0.960}] $die_height] \
+  -pin_size {0.024 0.240}
+place_pin -pin_name test_mode  -layer M5 -location [list [expr {$core_clk_x + 1.920}] $die_height] \
+  -pin_size {0.024 0.240}
 
-set tracker_top    [expr {$tracker_y + $tracker_height}]
-set events_bottom  [expr {$event_y + $event_height}]
-set_io_pin_constraint -region left:* -pin_names {hdr_valid hdr_ready hdr_data* cpl_valid cpl_ready cpl_data*}
-set_io_pin_constraint -region right:[expr {$tracker_top + 2.0}]-[expr {$core_y1 - 2.0}] \
-  -pin_names {res_valid res_ready res_data*}
-set_io_pin_constraint -region right:2.0-[expr {$events_bottom - 2.0}] \
-  -pin_names {evt_valid evt_ready evt_data*}
+# The ready and valid outputs are gated by the raw core reset beside their
+# pins, within the output budget of a period. They stand at the north ends
+# of their edges, nearest to core_rst_n.
+set gated_y [expr {round(($core_y1 - 1.0 - 0.012) / 0.048) * 0.048 + 0.012}]
+foreach {name x step} [list hdr_ready 0 0 cpl_ready 0 1 res_valid $die_width 0 evt_valid $die_width 1] {
+  place_pin -pin_name $name -layer M4 -location [list $x [expr {$gated_y - $step * 0.960}]] \
+    -pin_size {0.240 0.024}
+}
+
+set tracker_top [expr {$tracker_y + $tracker_height}]
+set_io_pin_constraint -region left:* -pin_names {hdr_valid hdr_data* cpl_valid cpl_data*}
+set_io_pin_constraint -region right:[expr {$tracker_top + 2.0}]-[expr {$tracker_top + 30.0}] \
+  -pin_names {evt_ready evt_data*}
+set_io_pin_constraint -region right:[expr {$tracker_top + 32.0}]-[expr {$core_y1 - 4.0}] \
+  -pin_names {res_ready res_data*}
 set_io_pin_constraint -region bottom:* -pin_names {ahb_* fabric_clk fabric_rst_n}
-set_io_pin_constraint -region top:* -pin_names {core_rst_n scan_en test_mode scan_in* scan_out*}
+set_io_pin_constraint -region top:* -pin_names {scan_en scan_in* scan_out*}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # ----------------------------------------------------------------------------
