@@ -11,15 +11,68 @@ closed on ASAP7 at end of life (SS, 0.63 V, 100 C, long-life derates). It
 has two levels: `tmu_slice`, hardened once and placed four times, and the
 top `sacele_tmu`, with 27 SRAM macros in all.
 
-LAYOUT_PICTURE
+![Top level at placement, run T5: the four slices in a 2x2 array, the tracker and event memories on the east edge](runs/sacele_tmu_placed.png)
+
+The design is **not signed off**. Both levels are placed; the slice has a
+clock tree and a global route, and the top misses its placed timing
+target. No level has reached GDS or a whole `signoff run` yet.
 
 ## Targets and results
 
-STATUS_TABLE
+Each figure names the run that made it (run table in `runs/runs.rst`).
+The RTL of the figures is that of commit dda37fc (the slice's RTL is
+unchanged since 27d7c0b). Placement figures use ideal clocks; the top's
+rest on an estimated slice view.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput, balanced keys | 1000 headers per 1000 cycles | 1000 | bench `+test=workload` |
+| Throughput, random keys | (lose well under 1 in 1000) | 999.8 | bench `+test=random` |
+| Latency, header to result | at most 18 cycles | 15 | bench `+test=latency` |
+| Slice setup, slow corner with derates | within 48 ps of 960 ps at placement | +15.4 ps placed, +2.6 ps after the tree, -2.7 ps at global route | S5, C7, G1 |
+| Top setup, slow corner with derates | within 48 ps of 960 ps at placement | **-337.2 ps** | T5 (open) |
+| Slice utilization | 56% | 56.0% placed | S5 |
+| Slice outline | 2:1 | 169.02 x 84.564 um (1.999) | S5 |
+| Top outline | 1.3:1 | 390.42 x 300.348 um (1.300) | T5 |
+| Channels between slices | at most 10 um | 10 um | T5 floorplan |
+| SLVT share | at most 32% of cells | 0% (all LVT) | S5, T5 |
+| Hold buffers | under 10% of cell area | 4.3% (slice) | C7 |
+| Slice insertion delay, slow, derated | 235 ps share underated (about 262 derated) | mean 260 ps, 240 to 284 ps | C7 |
+| Clock skew | 100 ps per domain | 43 ps arrival spread (slice) | C7 |
+| Clock trunk below M5 (slice) / M6 (top) | zero | not measured yet | |
+| Static IR drop | 0.5% slice, 2.5% top | not measured yet | |
+| DRC, LVS, equivalence, gate-level simulation | clean | not run yet | |
+
+Functional checks (commit dda37fc): `signoff run --only lock,design,bench,coverage`
+passes on the top (11 runs, coverage above 90% of lines and branches);
+the slice's own bench (5 runs) passes under `signoff/tmu_slice.toml`. The
+mutant check caught 27 of 30 and 17 of 20 on the bench of commit d587f69.
+The Murphi models of the retirement protocol (5.5 million states) and of
+the count pipeline end with no error (`make model`, outside CI). The
+four-state reset simulation (`make xcheck`) passes at both levels.
+`signoff run --early` passes on the placed slice and on the top netlist.
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification and port interface, the design review table,
+the protocol and reference models, the RTL of both levels at full size
+(WAYS = 4, 16 way macros), the top bench and the slice bench, the
+constraints of both modes with the long-life set-up, the flow through
+placement at both levels, the floorplan target check, the four-state
+reset simulation, and CI.
+
+Open, each with its figure in `signoff/pending` or `tb/pending` where the
+check exists:
+
+- Top placed timing: -337.2 ps against -48 ps (run T5). The worst paths
+  are units that the placer splits between strips; see
+  `runs/top_pipelining.rst`.
+- Slice routing, GDS, views and the whole slice sign-off run, and all of
+  the top after placement.
+- The scan shift simulation fails on the placed databases of commit
+  dda37fc because the stitched `scan_out` nets kept their old tie driver;
+  the fix is in the slice back-end work.
+- Clock trunk reports, IR drop, flat timing, DRC and LVS.
 
 ## Use
 
@@ -29,18 +82,19 @@ built-in `read_slang`), Verilator, Icarus Verilog, KLayout and Python 3.
 `make model` also needs `rumur`.
 
 The test command is `make ci`. It runs the sign-off checks of the lock,
-the design description and the bench, the slice flow through global
-placement, the early constraint checks of both levels and the floorplan
-target script. `.ci/run` installs what it needs and calls it.
+the design description, the bench, coverage and mutants, the slice flow
+through placement, the early constraint checks of both levels and the
+floorplan target script. `.ci/run` installs what it needs and calls it.
 
 | Target | What it does |
 |---|---|
-| `make test` | bench on the RTL through `signoff run --only lock,design,bench` |
+| `make test` | `signoff run --only lock,design,bench,coverage,mutants` on the top |
 | `make model` | the Murphi models of the retirement protocol and count pipeline |
 | `make slice-place`, `make top-place` | synthesis, floorplan, grid, scan and placement of a level |
 | `make early` | `signoff run --early` on each level |
-| `make check` | floorplan and scan targets on the placed databases |
-| `make ci` | all of the above that CI runs |
+| `make check` | floorplan and scan targets on the placed slice |
+| `make xcheck`, `make scan-sim-slice` | four-state reset simulation, scan shift simulation |
+| `make ci` | what CI runs |
 
 `build/` holds every generated file and may be a link to a cache folder.
 
@@ -52,5 +106,5 @@ target script. `.ci/run` installs what it needs and calls it.
   registers, ordering, resets).
 - `doc/design_review.rst`: design review of the plan.
 - `doc/integration.rst`: integration notes.
-- `doc/models.rst`: protocol models and reference model.
+- `doc/models.rst`: protocol models, reference model and queue sizing.
 - `runs/`: run table and records.
