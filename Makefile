@@ -25,7 +25,7 @@ include scripts/checks.mk
 # Function
 # ----------------------------------------------------------------------------
 test:
-	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench
+	$(SIGNOFF) run -j $(SIGNOFF_JOBS) signoff/$(TOP).toml --only lock,design,bench,coverage,mutants
 
 model:
 	$(MAKE) -C model
@@ -83,7 +83,13 @@ ci:
 # ----------------------------------------------------------------------------
 # Full sign-off
 # ----------------------------------------------------------------------------
-route-slice route-top views-slice gds-slice gds-top:
+route-slice: slice-route
+
+views-slice: slice-views
+
+gds-slice: slice-final
+
+route-top gds-top:
 	@echo "$@: not implemented yet" >&2
 	@exit 1
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Synthesis, floorplan and placement targets for both levels
+# Flow stages of both levels, synthesis to views
 # ============================================================================
 
 FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -110,13 +110,102 @@ $$($(1)_RESULTS)/3_2_place.odb: $$($(1)_RESULTS)/3_1_gpl.odb $$($(1)_BUILD)/stam
 
 endef
 
+# ----------------------------------------------------------------------------
+# Back-end template
+# ----------------------------------------------------------------------------
+
+# $(1) level, $(2) make prefix. Each stage restarts from the database of the
+# stage before it, and its stamp holds its own scripts and settings.
+define flow_backend
+
+$(1)_BACKEND = $(FLOW_DIR)/scripts/setup.tcl $(FLOW_DIR)/scripts/checks.tcl \
+  $(FLOW_DIR)/scripts/report_stage.tcl
+
+$$(call content_stamp,$$($(1)_BUILD)/stamps/cts,$$($(1)_BACKEND) $(FLOW_DIR)/scripts/cts.tcl \
+  $(FLOW_DIR)/$(1)/cts.tcl $(FLOW_DIR)/$(1)/place.tcl,)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/grt,$$($(1)_BACKEND) $(FLOW_DIR)/scripts/global_route.tcl \
+  $(FLOW_DIR)/$(1)/route.tcl,)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/drt,$$($(1)_BACKEND) $(FLOW_DIR)/scripts/detail_route.tcl,)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/eco,$$($(1)_BACKEND) $(FLOW_DIR)/scripts/eco.tcl,)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/final,$$($(1)_BACKEND) $(FLOW_DIR)/scripts/final.tcl \
+  $(FLOW_DIR)/scripts/save_routed_image.py,)
+$$(call content_stamp,$$($(1)_BUILD)/stamps/views,$(FLOW_DIR)/scripts/views.tcl \
+  $(PROJECT_ROOT)/flow/constraints/$(1).views.sdc $$($(1)_SDC) $(SDC_SOURCES),)
+
+$(1)_FINAL = $$($(1)_BUILD)/final.odb
+$(1)_GDS   = $$($(1)_BUILD)/final.gds
+$(1)_LEF   = $$($(1)_BUILD)/$(1).lef
+$(1)_VIEWS = $$(foreach corner,slow typical fast,$$($(1)_BUILD)/$(1)_$$(corner).lib)
+
+.PHONY: $(2)-cts $(2)-route $(2)-eco $(2)-final $(2)-views $(2)-trunk
+
+$(2)-cts: $$($(1)_RESULTS)/4_1_cts.odb
+$(2)-route: $$($(1)_RESULTS)/5_2_route.odb
+$(2)-eco: $$($(1)_RESULTS)/5_3_eco.odb
+$(2)-final: $$($(1)_FINAL) $$($(1)_GDS)
+$(2)-views: $$($(1)_LEF) $$($(1)_VIEWS)
+
+$$($(1)_RESULTS)/4_1_cts.odb: $$($(1)_RESULTS)/3_2_place.odb $$($(1)_BUILD)/stamps/cts
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/cts.tcl > $$($(1)_BUILD)/logs/4_1_cts.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/4_1_cts.log; exit 1)
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_1_cts.odb $$($(1)_BUILD)/stamps/grt
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/global_route.tcl > $$($(1)_BUILD)/logs/5_1_grt.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/5_1_grt.log; exit 1)
+
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_BUILD)/stamps/drt
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/detail_route.tcl > $$($(1)_BUILD)/logs/5_2_route.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/5_2_route.log; exit 1)
+
+$$($(1)_RESULTS)/5_3_eco.odb: $$($(1)_RESULTS)/5_2_route.odb $$($(1)_BUILD)/stamps/eco
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/eco.tcl > $$($(1)_BUILD)/logs/5_3_eco.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/5_3_eco.log; exit 1)
+
+# Fill, final database, DEF, netlists and SPEF per corner
+$$($(1)_FINAL): $$($(1)_RESULTS)/5_3_eco.odb $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_BUILD)/stamps/final
+	cp $$($(1)_RESULTS)/1_2_yosys.v $$($(1)_BUILD)/1_synth.v
+	$$($(1)_STAGE) $(FLOW_DIR)/scripts/final.tcl > $$($(1)_BUILD)/logs/6_final.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/6_final.log; exit 1)
+
+# The flow's KLayout merge of the DEF with the cell GDS. The fakeram and
+# fakeregfile macros have no GDS in the kit and stay empty cells.
+$$($(1)_GDS): $$($(1)_FINAL)
+	GDS_ALLOW_EMPTY='fake.*' $$($(1)_ORFS) GDS_ALLOW_EMPTY='fake.*' do-gds > $$($(1)_BUILD)/logs/6_gds.log 2>&1 \
+	  || (tail -20 $$($(1)_BUILD)/logs/6_gds.log; exit 1)
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+	$(PYTHON_EXE) $(FLOW_DIR)/scripts/save_routed_image.py $$($(1)_BUILD)/objects/klayout.lyt \
+	  $$($(1)_RESULTS)/6_final.def $(ASAP7_DIR)/KLayout/asap7.lyp $$($(1)_BUILD)/reports/6_final.png
+
+# Views, one corner a session
+$$($(1)_LEF): $$($(1)_FINAL) $$($(1)_BUILD)/stamps/views
+	$$($(1)_ENV) VIEW_CORNER=abstract $(OPENROAD) -exit -no_init -threads 1 $(FLOW_DIR)/scripts/views.tcl \
+	  > $$($(1)_BUILD)/logs/7_lef.log 2>&1 || (tail -20 $$($(1)_BUILD)/logs/7_lef.log; exit 1)
+
+$$($(1)_BUILD)/$(1)_%.lib: $$($(1)_FINAL) $$($(1)_BUILD)/stamps/views
+	$$($(1)_ENV) VIEW_CORNER=$$* $(OPENROAD) -exit -no_init -threads 1 $(FLOW_DIR)/scripts/views.tcl \
+	  > $$($(1)_BUILD)/logs/7_lib_$$*.log 2>&1 || (tail -20 $$($(1)_BUILD)/logs/7_lib_$$*.log; exit 1)
+
+# Trunk wire below the trunk layers, from a routed database (TRUNK_ODB)
+$(2)-trunk:
+	$$($(1)_ENV) TRUNK_ODB=$$(or $$(TRUNK_ODB),$$($(1)_FINAL)) $(OPENROAD) -exit -no_init -threads 1 \
+	  $(FLOW_DIR)/scripts/report_trunk.tcl
+
+endef
+
 # ============================================================================
 # Slice
 # ============================================================================
 
 SLICE_MACROS = fakeram_256x64 fakeram_256x128 fakeregfile_64x64
 
+# The slice reads its own sources only, so that an edit of the top's RTL
+# leaves its stages current.
+tmu_slice_RTL = $(PROJECT_ROOT)/rtl/tmu_pkg.sv \
+  $(addprefix $(PROJECT_ROOT)/rtl/,tmu_clock_gate.sv tmu_fifo.sv tmu_way_ram.sv tmu_desc_ram.sv tmu_count_rf.sv) \
+  $(sort $(wildcard $(PROJECT_ROOT)/rtl/tmu_slice_*.sv)) $(PROJECT_ROOT)/rtl/tmu_slice.sv
+
 $(eval $(call flow_level,tmu_slice,slice,$(SLICE_MACROS),,,pdn_slice.tcl))
+$(eval $(call flow_backend,tmu_slice,slice))
 
 # ============================================================================
 # Top

@@ -16,7 +16,7 @@ long-life derates and 30 ps of setup uncertainty. Utilization counts cells,
 taps and macros over the core. The S and T runs stop at placement, with
 ideal clocks, so their hold is the ideal-clock reading before any hold
 repair and they have no overflow or DRC figure. The slice's back-end runs
-(C, R and E) carry the figures of their last stage, with placement
+(C, G and R) carry the figures of their last stage, with placement
 parasitics after the tree, global-route parasitics at global route and
 extracted parasitics after detailed routing.
 
@@ -31,6 +31,7 @@ S5   tmu_slice   84.564 x 169.020   21,766  3,180.6   56.0%  +15.4   0         -
 S6   tmu_slice   84.564 x 169.020   22,530  3,292.3   56.8%  +16.3   0         -16.2    not run   not run  slice_scan_out.rst
 C7   tmu_slice   84.564 x 169.020   24,629  3,598.4   59.0%  +2.6    0         -1.0     not run   not run  slice_clock_tree.rst
 G1   tmu_slice   84.564 x 169.020   24,739  3,610.2   59.1%  -2.7    -2.7      -0.7     0         not run  slice_route.rst
+R1   tmu_slice   84.564 x 169.020   24,739  3,610.2   59.1%  +8.2    0         -3.9     0         2        slice_route.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
 T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst
@@ -42,7 +43,9 @@ T6   sacele_tmu  300.348 x 390.420  --      --        --     --      --        -
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
 the scan outputs' old drivers removed and the scan enable buffered. C7 is
 the clock tree of S6 after setup and hold repair, and G1 its global route
-after repair (the routing runs are in their records). Hold for C7 and G1
+after repair (the routing runs are in their records). R1 is its detailed
+route, on extracted parasitics, with two markers left at the seam of two
+stacked way macros. Hold for C7, G1 and R1
 is read with the slow and fast derates both applied, about 10 ps
 pessimistic at the fast corner. T1 stopped on
 four unconstrained endpoints and was measured from a copy in which that

@@ -18,7 +18,14 @@ set_flow_dont_use
 
 estimate_parasitics -placement
 buffer_ports
+
+# repair_design leaves a net under case analysis alone, and the scan
+# enable reaches every scan flop. Its case is lifted for the repair and the
+# constraints are read again after it.
+set held_ports [get_ports -quiet scan_en]
+if { [llength $held_ports] > 0 } { unset_case_analysis $held_ports }
 repair_design -max_wire_length $max_wire_length
+read_constraints
 if { $repair_setup } {
   repair_timing -setup -setup_margin 0 -skip_pin_swap
 }

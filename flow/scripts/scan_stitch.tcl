@@ -78,6 +78,30 @@ proc output_net {inst} {
   return $net
 }
 
+# Removes the driver of a net that has no load left, and then the driver's
+# own input net in turn once that is unloaded. Only ties, buffers and
+# inverters are removed.
+proc remove_dead_driver {net} {
+  while { $net ne "NULL" && [llength [$net getBTerms]] == 0 } {
+    set driver "NULL"
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } { set driver [$iterm getInst] } else { incr loads }
+    }
+    if { $loads > 0 } { return }
+    if { $driver eq "NULL" } { odb::dbNet_destroy $net; return }
+    set master [[$driver getMaster] getName]
+    if { ![regexp {^(TIE|BUF|HB|INV)} $master] } { return }
+    set input "NULL"
+    set pin [$driver findITerm A]
+    if { $pin ne "NULL" } { set input [$pin getNet] }
+    puts "scan: removed [$driver getName] ($master) from [$net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 set domains [dict create]
 foreach inst [$block getInsts] {
   if { ![string match SDFH* [[$inst getMaster] getName]] } { continue }
@@ -125,24 +149,12 @@ foreach {clock chain_ids} $scan_chains {
       set previous [output_net $inst]
     }
 
-    # The port's old driver (a tie in the RTL) goes once it has no load left.
+    # The port's old driver (a tie behind a buffer in the netlist) is removed
+    # with its net. A net that keeps the port's name would otherwise be joined
+    # to the port by write_verilog, with two drivers.
     set old [$scan_out getNet]
     $scan_out disconnect
-    if { $old ne "NULL" && [llength [$old getBTerms]] == 0 } {
-      set loads 0
-      set ties {}
-      foreach iterm [$old getITerms] {
-        if { [string match TIE* [[[$iterm getInst] getMaster] getName]] } {
-          lappend ties [$iterm getInst]
-        } else {
-          incr loads
-        }
-      }
-      if { $loads == 0 } {
-        foreach inst $ties { odb::dbInst_destroy $inst }
-        odb::dbNet_destroy $old
-      }
-    }
+    if { $old ne "NULL" } { remove_dead_driver $old }
     $scan_out connect $previous
     lappend summary [list $id $clock [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
   }

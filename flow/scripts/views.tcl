@@ -1,0 +1,48 @@
+# ============================================================================
+# views.tcl
+# Abstract and timing view of a hardened level
+# ============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set build_dir    $::env(BUILD_DIR)
+set design_name  $::env(DESIGN_NAME)
+set view         $::env(VIEW_CORNER)
+
+read_db $build_dir/final.odb
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+
+if { $view eq "abstract" } {
+  write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Timing view of one corner
+# ----------------------------------------------------------------------------
+
+# Each corner is written in a session of its own. With several corners
+# loaded, every view would get the slow corner's clock-to-output.
+suppress_message STA 1212
+set code [dict get {slow SS typical TT fast FF} $view]
+foreach vt $::env(VT_LIST) {
+  foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_${vt}_${code}_nldm_2[12]*.lib*]] {
+    read_liberty $lib
+  }
+}
+foreach lib $::env(MACRO_LIBS) {
+  read_liberty $lib
+}
+read_spef $build_dir/${design_name}_$view.spef
+
+# The views' constraints name no driving cell, and longlife.tcl applies the
+# derates of this corner alone.
+set SIGNOFF_ROLE $view
+set clock_tree_built 1
+read_sdc $::env(PROJECT_ROOT)/flow/constraints/$design_name.views.sdc
+
+write_timing_model -library_name ${design_name}_$view -cell_name $design_name \
+  $build_dir/${design_name}_$view.lib

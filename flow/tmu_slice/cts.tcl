@@ -1,0 +1,44 @@
+# ============================================================================
+# cts.tcl
+# Slice clock tree, layers and repair margins
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# Signals use M2 to M6 with M1 for pin access. Clock nets above the last
+# buffer before gates and flops are held to the trunk layers, M5 and M6.
+set signal_layers M2-M6
+set trunk_layers  {M5 M6}
+set top_layer     M6
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+set clock_root_buffer  BUFx16f_ASAP7_75t_L
+set clock_port_buffer  BUFx16f_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
+# Leaf buffers and macro clock buffers are strong, because the clock slew
+# limit is 40 ps at the slow corner and a fakeram clock pin loads 25 fF.
+set leaf_buffer        BUFx12f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set cluster_size       14
+
+# Sizes a tree buffer may take when its net is over the clock slew target
+set clock_buffer_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_target   36
+set cluster_diameter   25
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Hold is repaired with the slow and fast derates both applied, which
+# leaves about 10 ps at the fast corner. That covers the few picoseconds
+# that flat timing at the top reads worse than the slice alone.
+set setup_margin 0
+set hold_margin  0
+set hold_cells   {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
