@@ -13,44 +13,51 @@ top `sacele_tmu`, with 27 SRAM macros in all.
 
 ![Top level at placement, run T5: the four slices in a 2x2 array, the tracker and event memories on the east edge](runs/sacele_tmu_placed.png)
 
-The design is **not signed off**. Both levels are placed; the slice has a
-clock tree and a global route, and the top misses its placed timing
-target. No level has reached GDS or a whole `signoff run` yet.
+The design is **not signed off**. Both levels are placed; the slice is
+routed, and the top misses its placed timing target. No level has reached
+GDS or a whole `signoff run` yet.
 
 ## Targets and results
 
 Each figure names the run that made it (run table in `runs/runs.rst`).
 The RTL of the figures is that of commit dda37fc (the slice's RTL is
-unchanged since 27d7c0b). Placement figures use ideal clocks; the top's
-rest on an estimated slice view.
+unchanged since 27d7c0b) and the slice back end that of 37e3353.
+Placement figures use ideal clocks, the routed slice's use extracted
+parasitics, and the top's rest on an estimated slice view. The macros
+have typical-only timing views, so every figure through a macro is an
+estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, balanced keys | 1000 headers per 1000 cycles | 1000 | bench `+test=workload` |
-| Throughput, random keys | (lose well under 1 in 1000) | 999.8 | bench `+test=random` |
+| Throughput, random keys | lose well under 1 in 1000 | 999.8 | bench `+test=random` |
 | Latency, header to result | at most 18 cycles | 15 | bench `+test=latency` |
-| Slice setup, slow corner with derates | within 48 ps of 960 ps at placement | +15.4 ps placed, +2.6 ps after the tree, -2.7 ps at global route | S5, C7, G1 |
+| Slice setup, slow corner with derates | within 48 ps of 960 ps at placement, met at sign-off | +15.4 ps placed, +8.2 ps routed | S5, R1 |
+| Slice hold, fast corner with derates | not negative | -3.9 ps routed (both derate sets at once) | R1 (open) |
 | Top setup, slow corner with derates | within 48 ps of 960 ps at placement | **-337.2 ps** | T5 (open) |
 | Slice utilization | 56% | 56.0% placed | S5 |
 | Slice outline | 2:1 | 169.02 x 84.564 um (1.999) | S5 |
 | Top outline | 1.3:1 | 390.42 x 300.348 um (1.300) | T5 |
 | Channels between slices | at most 10 um | 10 um | T5 floorplan |
 | SLVT share | at most 32% of cells | 0% (all LVT) | S5, T5 |
-| Hold buffers | under 10% of cell area | 4.3% (slice) | C7 |
-| Slice insertion delay, slow, derated | 235 ps share underated (about 262 derated) | mean 260 ps, 240 to 284 ps | C7 |
-| Clock skew | 100 ps per domain | 43 ps arrival spread (slice) | C7 |
-| Clock trunk below M5 (slice) / M6 (top) | zero | not measured yet | |
+| Hold buffers | under 10% of cell area | 4.6% (slice) | R1 |
+| Slice insertion delay, slow, derated | 235 ps share underated (about 262 derated) | 224 to 274 ps | R1 (open) |
+| Clock skew | 100 ps per domain | 50 ps arrival spread (slice) | R1 |
+| Clock pin slew | 40 ps | 36.3 ps (slice) | R1 |
+| Clock trunk below M5 (slice) / M6 (top) | zero | 28.9 um (slice) | R1 (open) |
+| Router markers | none | 2 (slice) | R1 (open) |
 | Static IR drop | 0.5% slice, 2.5% top | not measured yet | |
 | DRC, LVS, equivalence, gate-level simulation | clean | not run yet | |
 
-Functional checks (commit dda37fc): `signoff run --only lock,design,bench,coverage`
-passes on the top (11 runs, coverage above 90% of lines and branches);
-the slice's own bench (5 runs) passes under `signoff/tmu_slice.toml`. The
-mutant check caught 27 of 30 and 17 of 20 on the bench of commit d587f69.
-The Murphi models of the retirement protocol (5.5 million states) and of
-the count pipeline end with no error (`make model`, outside CI). The
-four-state reset simulation (`make xcheck`) passes at both levels.
-`signoff run --early` passes on the placed slice and on the top netlist.
+Functional checks (commit dda37fc): `signoff run --only lock,design,bench,coverage,mutants`
+passes on the top (11 runs, coverage above 90% of lines and branches,
+mutants above both bars). The slice's own bench (5 runs) passes under
+`signoff/tmu_slice.toml`. The Murphi models of the retirement protocol
+(5.5 million states) and of the count pipeline end with no error
+(`make model`, outside CI). The four-state reset simulation (`make
+xcheck`) passes at both levels, and the scan shift simulation passes
+through the four chains of the placed slice. `signoff run --early` passes
+on the placed slice and on the top netlist.
 
 ## Status
 
@@ -58,21 +65,22 @@ Closed: the specification and port interface, the design review table,
 the protocol and reference models, the RTL of both levels at full size
 (WAYS = 4, 16 way macros), the top bench and the slice bench, the
 constraints of both modes with the long-life set-up, the flow through
-placement at both levels, the floorplan target check, the four-state
-reset simulation, and CI.
+placement at both levels, the slice's clock tree and routing stages, the
+floorplan target check, the four-state reset and scan shift simulations,
+and CI.
 
-Open, each with its figure in `signoff/pending` or `tb/pending` where the
-check exists:
+Open, each in `signoff/pending` with its figure where the check exists:
 
 - Top placed timing: -337.2 ps against -48 ps (run T5). The worst paths
-  are units that the placer splits between strips; see
-  `runs/top_pipelining.rst`.
-- Slice routing, GDS, views and the whole slice sign-off run, and all of
-  the top after placement.
-- The scan shift simulation fails on the placed databases of commit
-  dda37fc because the stitched `scan_out` nets kept their old tie driver;
-  the fix is in the slice back-end work.
-- Clock trunk reports, IR drop, flat timing, DRC and LVS.
+  are units that the placer splits between strips
+  (`runs/top_pipelining.rst`).
+- Slice: insertion delay, clock trunk wire below M5, two router markers
+  at the seam of two stacked way macros, and hold after routing
+  (`runs/slice_route.rst`). The ECO stage stopped in hold repair, so
+  there is no final database, GDS, LEF or Liberty yet, and the whole
+  slice sign-off run has not been made.
+- The top after placement: clock tree, routing, GDS, trunk report, IR
+  drop, flat timing, DRC and LVS.
 
 ## Use
 
