@@ -38,6 +38,9 @@ T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -
 T4   sacele_tmu  300.348 x 390.420  --      --        --     --      --        --       not run   not run  top_pipelining.rst
 T5   sacele_tmu  300.348 x 390.420  55,385  8,390.1   60.4%  -337.2  -113,289  -17.5    not run   not run  top_pipelining.rst
 T6   sacele_tmu  300.348 x 390.420  --      --        --     --      --        --       not run   not run  top_pipelining.rst
+T7   sacele_tmu  300.348 x 390.420  --      --        --     --      --        --       not run   not run  top_placement_round2.rst
+T8   sacele_tmu  300.348 x 390.420  55,067  8,067.9   60.1%  -332.3  -122,059  -17.6    not run   not run  top_placement_round2.rst
+T9   sacele_tmu  300.348 x 390.420  57,657  8,436.4   60.4%  -462.5  -91,859   -18.5    not run   not run  top_placement_round2.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with

@@ -34,7 +34,7 @@ estimate.
 | Latency, header to result | at most 18 cycles | 15 | bench `+test=latency` |
 | Slice setup, slow corner with derates | within 48 ps of 960 ps at placement, met at sign-off | +15.4 ps placed, +8.2 ps routed | S5, R1 |
 | Slice hold, fast corner with derates | not negative | -3.9 ps routed (both derate sets at once) | R1 (open) |
-| Top setup, slow corner with derates | within 48 ps of 960 ps at placement | **-337.2 ps** | T5 (open) |
+| Top setup, slow corner with derates | within 48 ps of 960 ps at placement | **-332.3 ps** | T8 (open) |
 | Slice utilization | 56% | 56.0% placed | S5 |
 | Slice outline | 2:1 | 169.02 x 84.564 um (1.999) | S5 |
 | Top outline | 1.3:1 | 390.42 x 300.348 um (1.300) | T5 |
@@ -71,9 +71,12 @@ and CI.
 
 Open, each in `signoff/pending` with its figure where the check exists:
 
-- Top placed timing: -337.2 ps against -48 ps (run T5). The worst paths
-  are units that the placer splits between strips
-  (`runs/top_pipelining.rst`).
+- Top placed timing: -332.3 ps against -48 ps (run T8), after three
+  approaches: a register at each end of every wire across the die (T5,
+  -337.2 ps), hard placement regions (stopped in global placement), and
+  registers anchored by their macros and pins (T8). The header bus
+  decision, with a fanout of 201, now limits it
+  (`runs/top_pipelining.rst`, `runs/top_placement_round2.rst`).
 - Slice: insertion delay, clock trunk wire below M5, two router markers
   at the seam of two stacked way macros, and hold after routing
   (`runs/slice_route.rst`). The ECO stage stopped in hold repair, so
