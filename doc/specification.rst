@@ -444,3 +444,14 @@ The count stage has 930 ps after uncertainty, less the regfile's derated
 clock-to-output of 254 ps and the register setup, so about 600 ps remain
 for the select and the 16-bit incrementer. The way compare has the same
 less the descriptor macro's derated setup of 58 ps.
+
+8.3 Size
+--------
+
+The plan estimated 24,000 cells a slice and 14,000 of the top's own. The
+slice synthesizes to about 21,800 logic cells with WAYS = 4 (run S5 of the
+run table), and no way count from 3 to 5 reaches 24,000, so WAYS stays 4.
+The top's own logic synthesizes to about 31,500 cells once every wire
+across the die has a register at each end (runs T3 to T8), and the
+planned size of the top is corrected to that figure. Nothing was added or
+removed to reach a size.
