@@ -88,16 +88,20 @@ foreach inst [get_cells -quiet {clkbuf* delaybuf*}] {
 }
 puts "clock buffers sized up: $resized"
 
+# Setup is repaired to the level's ECO margin, and hold repair may not
+# take setup below it, since the reroute of the touched nets costs setup
+# again (R5 lost 20 ps to hold repair with no setup margin).
+if { ![info exists eco_setup_margin] } { set eco_setup_margin 0 }
 set_derate_role slow
-if { $setup_before < 0 } {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap
+if { $setup_before < $eco_setup_margin } {
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
 # Hold is held to the level's margin on the extracted parasitics, since
 # this is the last repair before sign-off.
 set_derate_role both
 if { $hold_before < $hold_margin } {
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
   set_dont_use [get_lib_cells $hold_cells]
 }
 
@@ -209,9 +213,18 @@ if { [llength $touched] > 0 || [dict size $trunk_guides] > 0 } {
   puts "no net touched, detailed route not run"
 }
 
-set drc_markers 0
-if { [file exists $reports_dir/5_3_eco_drc.rpt] } {
-  set drc_markers [regexp -all -line {^\s*violation type} [exec cat $reports_dir/5_3_eco_drc.rpt]]
+# A route that ends with markers runs once more from its own wires, which
+# reroutes only the nets at the markers (R5 ended with 85 after its retry).
+proc eco_markers {report} {
+  if { ![file exists $report] } { return 0 }
+  return [regexp -all -line {^\s*violation type} [exec cat $report]]
+}
+set drc_markers [eco_markers $reports_dir/5_3_eco_drc.rpt]
+if { $drc_markers > 0 } {
+  puts "detailed route left $drc_markers markers, routing again"
+  file rename -force $reports_dir/5_3_eco_drc.rpt $reports_dir/5_3_eco_drc_first.rpt
+  detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
+  set drc_markers [eco_markers $reports_dir/5_3_eco_drc.rpt]
 }
 if { ![design_is_routed] } { flow_fail "nets left unrouted after the ECO" }
 global_connect

@@ -35,17 +35,33 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # Macro grids
 # ----------------------------------------------------------------------------
 
-# The M5 straps run on over each macro and land on its M4 supply bars. Each
-# master gets a grid of its own, found by query.
+# Each macro gets M5 straps of its own, denser than the core's, that land
+# on its M4 supply bars and join the core's M6 straps. At the core's 5.4 um
+# pitch one or two straps crossed the 8.36 um count regfile, whose 3 mW then
+# dropped 1.36% of the supply in its vias (run R5). Straps every 1.08 um
+# over the regfile and the descriptor macro, and every 2.16 um over the way
+# macros, whose M5 also carries the lookups, give each M4 bar four to eight
+# times the vias. Each master gets a grid of its own, found by query.
+set macro_strap_pitch {
+  fakeregfile_64x64 1.08
+  fakeram_256x128   1.08
+  fakeram_256x64    2.16
+}
 set masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   if { [$master isBlock] } { dict set masters [$master getName] 1 }
 }
 foreach master [dict keys $masters] {
+  if { ![dict exists $macro_strap_pitch $master] } {
+    error "pdn_slice.tcl: no M5 strap pitch for macro $master"
+  }
   define_pdn_grid -name macro_$master -voltage_domains CORE -macro -cells $master \
     -halo {1.0 1.0 1.0 1.0}
+  add_pdn_stripe -grid macro_$master -layer M5 -width 0.12 -spacing 0.072 \
+    -pitch [dict get $macro_strap_pitch $master] -offset 0.300
   add_pdn_connect -grid macro_$master -layers {M4 M5}
+  add_pdn_connect -grid macro_$master -layers {M5 M6}
 }
 
 pdngen

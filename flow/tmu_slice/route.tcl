@@ -25,6 +25,10 @@ set layer_adjustments {
 # worst setup slack at the slow corner no worse than this (ps).
 set route_wns_floor -25
 
+# The ECO stage repairs setup to this margin (ps) and keeps hold repair
+# from taking setup below it, for the cost of its reroute.
+set eco_setup_margin 10
+
 # ----------------------------------------------------------------------------
 # Trunk report
 # ----------------------------------------------------------------------------
