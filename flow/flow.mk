@@ -131,7 +131,7 @@ $$(call content_stamp,$$($(1)_BUILD)/stamps/eco,$$($(1)_BACKEND) $(FLOW_DIR)/scr
   $(FLOW_DIR)/scripts/trunk.tcl $(FLOW_DIR)/scripts/trunk_guides.tcl $(FLOW_DIR)/$(1)/route.tcl,)
 $$(call content_stamp,$$($(1)_BUILD)/stamps/final,$$($(1)_BACKEND) $(FLOW_DIR)/scripts/final.tcl \
   $(FLOW_DIR)/scripts/save_routed_image.py,)
-$$(call content_stamp,$$($(1)_BUILD)/stamps/views,$(FLOW_DIR)/scripts/views.tcl \
+$$(call content_stamp,$$($(1)_BUILD)/stamps/views,$(FLOW_DIR)/scripts/views.tcl $(FLOW_DIR)/scripts/abstract_pins.py \
   $(PROJECT_ROOT)/flow/constraints/$(1).views.sdc $$($(1)_SDC) $(SDC_SOURCES),)
 
 $(1)_FINAL = $$($(1)_BUILD)/final.odb
@@ -230,6 +230,7 @@ $(eval $(call flow_backend,tmu_slice,slice))
 TOP_MACROS         = fakeram7_2048x39 fakeram7_256x32
 SLICE_VIEW_LEF     = $(BUILD_ROOT)/tmu_slice/tmu_slice.lef
 SLICE_VIEW_LIB     = $(BUILD_ROOT)/tmu_slice/tmu_slice_slow.lib
+SLICE_VIEW_FAST    = $(BUILD_ROOT)/tmu_slice/tmu_slice_fast.lib
 TOP_SLICE_VIEWS    = $(BUILD_ROOT)/sacele_tmu/slice_views
 SLICE_ESTIMATE_LEF = $(BUILD_ROOT)/tmu_slice/estimate/tmu_slice.lef
 SLICE_ESTIMATE_LIB = $(BUILD_ROOT)/tmu_slice/estimate/tmu_slice.lib
@@ -238,18 +239,24 @@ SLICE_ESTIMATE_LIB = $(BUILD_ROOT)/tmu_slice/estimate/tmu_slice.lib
 SLICE_ABSTRACT    ?= $(if $(wildcard $(SLICE_VIEW_LEF)),$(TOP_SLICE_VIEWS)/tmu_slice.lef,$(SLICE_ESTIMATE_LEF))
 SLICE_TIMING      ?= $(if $(wildcard $(SLICE_VIEW_LIB)),$(TOP_SLICE_VIEWS)/tmu_slice_slow.lib,$(SLICE_ESTIMATE_LIB))
 
-$(call content_stamp,$(BUILD_ROOT)/sacele_tmu/stamps/slice_views,$(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB),)
+$(call content_stamp,$(BUILD_ROOT)/sacele_tmu/stamps/slice_views,$(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) \
+  $(SLICE_VIEW_FAST),)
 
+# The fast view is read beside the slow one at the fast corner (setup.tcl).
 $(TOP_SLICE_VIEWS)/tmu_slice.lef $(TOP_SLICE_VIEWS)/tmu_slice_slow.lib &: $(BUILD_ROOT)/sacele_tmu/stamps/slice_views
-	@test -f $(SLICE_VIEW_LEF) -a -f $(SLICE_VIEW_LIB) || (echo "no slice views in $(dir $(SLICE_VIEW_LEF))"; exit 1)
+	@test -f $(SLICE_VIEW_LEF) -a -f $(SLICE_VIEW_LIB) -a -f $(SLICE_VIEW_FAST) \
+	  || (echo "no slice views in $(dir $(SLICE_VIEW_LEF))"; exit 1)
 	mkdir -p $(TOP_SLICE_VIEWS)
-	cp $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(TOP_SLICE_VIEWS)/
+	cp $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) $(TOP_SLICE_VIEWS)/
+
+# The top's clock buffers are SLVT too.
+sacele_tmu_CLOCK_VT = SLVT
 
 $(eval $(call flow_level,sacele_tmu,top,$(TOP_MACROS),$(SLICE_ABSTRACT),$(SLICE_TIMING),pdn_top.tcl))
 
 # The estimate follows the slice's placed database where that is current,
 # else its floorplan.
-$(SLICE_ESTIMATE_LEF) $(SLICE_ESTIMATE_LIB) &: $(FLOW_DIR)/scripts/slice_estimate.tcl \
+$(SLICE_ESTIMATE_LEF) $(SLICE_ESTIMATE_LIB) &: $(FLOW_DIR)/scripts/slice_estimate.tcl $(FLOW_DIR)/scripts/abstract_pins.py \
   $(tmu_slice_RESULTS)/2_3_scan.odb $(wildcard $(tmu_slice_RESULTS)/3_2_place.odb)
 	$(tmu_slice_STAGE) $(FLOW_DIR)/scripts/slice_estimate.tcl > $(tmu_slice_BUILD)/logs/slice_estimate.log 2>&1 \
 	  || (tail -20 $(tmu_slice_BUILD)/logs/slice_estimate.log; exit 1)
@@ -324,6 +331,7 @@ $(sacele_tmu_FINAL): $(sacele_tmu_RESULTS)/5_3_eco.odb $(sacele_tmu_RESULTS)/1_2
 
 $(sacele_tmu_GDS): $(sacele_tmu_FINAL)
 	GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' $(sacele_tmu_ORFS) GDS_ALLOW_EMPTY='$(TOP_GDS_EMPTY)' \
+	  ASAP7_USE_VT='$(strip $(sacele_tmu_VT) $(sacele_tmu_CLOCK_VT))' \
 	  ADDITIONAL_GDS='$(TOP_SLICE_GDS)' do-gds > $(sacele_tmu_BUILD)/logs/6_gds.log 2>&1 \
 	  || (tail -20 $(sacele_tmu_BUILD)/logs/6_gds.log; exit 1)
 	cp $(sacele_tmu_RESULTS)/6_final.gds $@

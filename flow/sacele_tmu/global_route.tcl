@@ -54,40 +54,9 @@ proc route_overflow {command report} {
 # Global route
 # ----------------------------------------------------------------------------
 
-# The estimated slice abstract puts its pins under its own M5 obstruction,
-# and its clock pin a quarter track off the M5 grid, where the router finds
-# no access point (DRT-0073). Each pin of that master gets a box on the
-# nearest track reaching a quarter micron past the obstruction. Every slice
-# orientation in the array then lands it on a track.
-set block [ord::get_db_block]
-set slice_master [[ord::get_db] findMaster tmu_slice]
-set slice_origin ""
-foreach inst [$block getInsts] {
-  if { [$inst getMaster] eq $slice_master && [$inst getOrient] eq "R0" } {
-    set slice_origin [lindex [$inst getOrigin] 0]
-  }
-}
-set extended 0
-if { $slice_master ne "NULL" && $slice_origin ne "" && [string match */estimate/* $::env(MACRO_LEFS)] } {
-  foreach mterm [$slice_master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        if { $layer eq "NULL" || [$layer getDirection] ne "VERTICAL" } { continue }
-        set grid [$block findTrackGrid $layer]
-        if { $grid eq "NULL" } { continue }
-        lassign [$grid getGridPatternX 0] track_origin track_count track_step
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        set offset [expr {($slice_origin + $centre - $track_origin) % $track_step}]
-        set shift [expr {$offset <= $track_step / 2 ? -$offset : $track_step - $offset}]
-        odb::dbBox_create $mpin $layer [expr {[$box xMin] + $shift}] [$box yMin] \
-          [expr {[$box xMax] + $shift}] [expr {[$box yMax] + 240}]
-        incr extended
-      }
-    }
-  }
-}
-puts "slice pins given a box past the abstract's obstruction: $extended"
+# Both slice abstracts, the estimate and the slice's own, have their
+# signal pins cut out of the obstruction (abstract_pins.py), so pin access
+# needs no help here.
 
 pin_access
 set overflow [route_overflow {global_route -allow_congestion} $reports_dir/5_1_congestion.rpt]

@@ -38,6 +38,9 @@ proc read_physical_views {} {
 suppress_message STA 1212
 
 # The fakeram views are typical only, so each corner reads the same file.
+# A hardened level's slow view (NAME_slow.lib) is replaced at the fast
+# corner by its fast view where that lies beside it, so that the fast
+# corner does not take the slow clock-to-output and hide hold misses.
 define_corners slow fast
 foreach {corner code} {slow SS fast FF} {
   foreach vt $vt_list {
@@ -46,6 +49,8 @@ foreach {corner code} {slow SS fast FF} {
     }
   }
   foreach lib $::env(MACRO_LIBS) {
+    set corner_lib [regsub {_slow\.lib$} $lib "_${corner}.lib"]
+    if { $corner_lib ne $lib && [file exists $corner_lib] } { set lib $corner_lib }
     read_liberty -corner $corner $lib
   }
   # The port driver named in the constraints is an RVT buffer.

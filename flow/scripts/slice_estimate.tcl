@@ -25,6 +25,10 @@ if { [file tail $placed] eq "3_2_place.odb" } {
 set estimate_dir $build_dir/estimate
 file mkdir $estimate_dir
 write_abstract_lef -bloat_occupied_layers $estimate_dir/tmu_slice.body.lef
+# Signal pins are cut out of their layer's obstruction, as in the slice's
+# own abstract (views.tcl), so that the top's router reaches them.
+puts [exec python3 $::env(PROJECT_ROOT)/flow/scripts/abstract_pins.py \
+  $estimate_dir/tmu_slice.body.lef 0.024]
 write_timing_model -scene slow -library_name tmu_slice_estimate -cell_name tmu_slice \
   $estimate_dir/tmu_slice.body.lib
 

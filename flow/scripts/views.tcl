@@ -16,6 +16,11 @@ set view         $::env(VIEW_CORNER)
 if { $view eq "abstract" } {
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+  # The bloated obstruction covers the signal pins too, where the top's
+  # router finds no access point (DRT-0073). Each signal pin is cut out of
+  # its layer's obstruction, one M5 spacing (0.024 um) wider on each side.
+  puts [exec python3 $::env(PROJECT_ROOT)/flow/scripts/abstract_pins.py \
+    $build_dir/$design_name.lef 0.024]
   exit
 }
 

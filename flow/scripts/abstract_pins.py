@@ -1,0 +1,128 @@
+#!/usr/bin/env python3
+# ============================================================================
+# abstract_pins.py
+# Opens the abstract's obstructions around its signal pins
+# ============================================================================
+"""Cut each signal pin out of the obstruction of its layer in an abstract.
+
+write_abstract_lef -bloat_occupied_layers covers every routing layer that
+the block uses with one obstruction, its signal pins included, so the top's
+router finds no access point on them (DRT-0073). Each signal pin shape is
+cut out of the obstructions of its own layer, widened by one spacing on
+every side, so that a wire on the pin's own track reaches it from outside
+the block while the neighbouring tracks stay covered. Supply pins stay
+under the obstruction: the top's grid joins them by vias from above.
+
+Usage: abstract_pins.py ABSTRACT.lef MARGIN_UM
+The file is rewritten in place. The script fails when the file cannot be
+read, or has no obstruction section or no signal pin.
+"""
+
+import re
+import sys
+
+RECT = re.compile(r"^(\s*)RECT\s+(?:MASK\s+\d+\s+)?([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s*;\s*$")
+LAYER = re.compile(r"^\s*LAYER\s+(\S+)\s*;")
+
+
+def fail(message):
+    print(f"abstract_pins.py: {message}", file=sys.stderr)
+    sys.exit(1)
+
+
+def subtract(rect, holes):
+    """Parts of rect outside every hole, as rectangles (vertical strips)."""
+    x0, y0, x1, y1 = rect
+    cut = [(max(x0, a), max(y0, b), min(x1, c), min(y1, d)) for a, b, c, d in holes]
+    cut = [h for h in cut if h[0] < h[2] and h[1] < h[3]]
+    if not cut:
+        return [rect], False
+    xs = sorted({x0, x1} | {h[0] for h in cut} | {h[2] for h in cut})
+    pieces = []
+    for left, right in zip(xs, xs[1:]):
+        if right <= left:
+            continue
+        spans = sorted((h[1], h[3]) for h in cut if h[0] <= left and h[2] >= right)
+        y = y0
+        for low, high in spans:
+            if low > y:
+                pieces.append((left, y, right, low))
+            y = max(y, high)
+        if y < y1:
+            pieces.append((left, y, right, y1))
+    # Merge equal spans of neighbouring strips
+    merged = []
+    for piece in sorted(pieces, key=lambda p: (p[1], p[3], p[0])):
+        if merged and merged[-1][1] == piece[1] and merged[-1][3] == piece[3] \
+                and abs(merged[-1][2] - piece[0]) < 1e-9:
+            last = merged.pop()
+            piece = (last[0], piece[1], piece[2], piece[3])
+        merged.append(piece)
+    return merged, True
+
+
+def main():
+    if len(sys.argv) != 3:
+        fail("usage: abstract_pins.py ABSTRACT.lef MARGIN_UM")
+    path, margin = sys.argv[1], float(sys.argv[2])
+    try:
+        lines = open(path).read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {path}: {error}")
+
+    # Signal pin shapes by layer
+    pins = {}
+    pin, use, layer = None, "SIGNAL", None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["PIN"]:
+            pin, use, layer = words[1], "SIGNAL", None
+        elif pin and words[:1] == ["USE"]:
+            use = words[1].rstrip(";")
+        elif pin and words[:2] == ["END", pin]:
+            pin = None
+        elif pin and LAYER.match(line):
+            layer = LAYER.match(line).group(1)
+        elif pin and use not in ("POWER", "GROUND") and RECT.match(line):
+            _, a, b, c, d = RECT.match(line).groups()
+            pins.setdefault(layer, []).append((pin, float(a), float(b), float(c), float(d)))
+    if not pins:
+        fail(f"no signal pin in {path}")
+
+    holes = {name: [(a - margin, b - margin, c + margin, d + margin) for _, a, b, c, d in shapes]
+             for name, shapes in pins.items()}
+
+    # Obstructions, rewritten rectangle by rectangle
+    out, in_obs, layer, seen_obs = [], False, None, False
+    opened = set()
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obs, seen_obs = True, True
+        elif in_obs and words[:1] == ["END"]:
+            in_obs = False
+        elif in_obs and LAYER.match(line):
+            layer = LAYER.match(line).group(1)
+        elif in_obs and RECT.match(line) and layer in holes:
+            indent, a, b, c, d = RECT.match(line).groups()
+            rect = (float(a), float(b), float(c), float(d))
+            pieces, changed = subtract(rect, holes[layer])
+            if changed:
+                for hole_index, hole in enumerate(holes[layer]):
+                    if hole[0] < rect[2] and hole[2] > rect[0] and hole[1] < rect[3] and hole[3] > rect[1]:
+                        opened.add((layer, hole_index))
+                for x0, y0, x1, y1 in pieces:
+                    out.append(f"{indent}RECT {x0:.4f} {y0:.4f} {x1:.4f} {y1:.4f} ;")
+                continue
+        out.append(line)
+    if not seen_obs:
+        fail(f"no obstruction section in {path}")
+
+    count = sum(len(shapes) for shapes in pins.values())
+    print(f"abstract_pins.py: {count} signal pin shapes on {sorted(pins)}, "
+          f"{len(opened)} cut out of an obstruction, margin {margin} um")
+    open(path, "w").write("\n".join(out))
+
+
+if __name__ == "__main__":
+    main()
