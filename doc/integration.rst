@@ -132,7 +132,7 @@ part of its own balance.
 ========
 
 Each domain has its own active-low reset. Both its edges pass a
-two-register synchronizer and a distribution register of the domain,
+two-register synchronizer and the distribution registers of the domain,
 which ``test_mode`` bypasses, so the domain enters and leaves reset three
 or four clock edges after the port changes. Every register clears on a
 clock edge, so a reset must stay asserted for at least four rising edges

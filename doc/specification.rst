@@ -344,9 +344,14 @@ before the level changes until the other side has answered.
 ----------
 
 Both edges of each reset pass a two-register synchronizer of its domain,
-followed by one distribution register. None of them has a clear, so the
-domain enters and leaves reset on a clock edge, three or four edges after
-the port changes. Every other register uses the synchronized reset
+followed by a distribution register for each region of the die, all
+loaded from the second synchronizer register on the same edge: eight in
+the core domain (the west strip, each slice, the result merge, the
+completion checks with the service arbiters, and the serializer with the
+event queue and register unit) and one in the fabric domain. No reset net
+therefore spans the die within a cycle. None of these registers has a
+clear, so the domain enters and leaves reset on a clock edge, three or
+four edges after the port changes. Every other register uses the synchronized reset
 synchronously, because no ASAP7 scan register has an asynchronous clear.
 ``test_mode`` bypasses both synchronizers.
 

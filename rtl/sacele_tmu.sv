@@ -47,21 +47,29 @@ module sacele_tmu
   // --------------------------------------------------------------------------
   // Resets
   // --------------------------------------------------------------------------
+  logic [7:0] core_region_reset_n;
   logic       core_reset_n;
   logic [3:0] core_port_reset_n;
   logic       fabric_reset_n;
   logic       fabric_port_reset_n;
 
+  // Regions of the core reset, each with its own distribution register:
+  // 0 the west strip (ingress) and the slice boundary registers, 1 to 4 the
+  // slices, 5 the result merge, 6 the completion checks and service
+  // arbiters, 7 the serializer, event queue and register unit.
   // Port copies: hdr_ready, cpl_ready, res_valid, evt_valid
   tmu_reset_sync #(
-    .PORTS (4)
+    .PORTS   (4),
+    .REGIONS (8)
   ) u_core_reset (
     .clk        (core_clk),
     .raw_rst_n  (core_rst_n),
     .test_mode  (test_mode),
-    .sync_rst_n (core_reset_n),
+    .sync_rst_n (core_region_reset_n),
     .port_rst_n (core_port_reset_n)
   );
+
+  assign core_reset_n = core_region_reset_n[0];
 
   tmu_reset_sync #(
     .PORTS (1)
@@ -213,7 +221,7 @@ module sacele_tmu
   // --------------------------------------------------------------------------
   tmu_slice u_slice0 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_region_reset_n[1]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[3:0]),
     .scan_out   (scan_out[3:0]),
@@ -235,7 +243,7 @@ module sacele_tmu
 
   tmu_slice u_slice1 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_region_reset_n[2]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[7:4]),
     .scan_out   (scan_out[7:4]),
@@ -257,7 +265,7 @@ module sacele_tmu
 
   tmu_slice u_slice2 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_region_reset_n[3]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[11:8]),
     .scan_out   (scan_out[11:8]),
@@ -279,7 +287,7 @@ module sacele_tmu
 
   tmu_slice u_slice3 (
     .core_clk   (core_clk),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_region_reset_n[4]),
     .scan_en    (scan_en),
     .scan_in    (scan_in[15:12]),
     .scan_out   (scan_out[15:12]),
@@ -323,7 +331,7 @@ module sacele_tmu
 
   tmu_merge u_merge (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (core_region_reset_n[5]),
     .port_rst_n         (core_port_reset_n[2]),
     .scan_en            (scan_en),
     .out_valid          (out_valid),
@@ -365,7 +373,7 @@ module sacele_tmu
 
   tmu_serializer u_serializer (
     .clk               (core_clk),
-    .rst_n             (core_reset_n),
+    .rst_n             (core_region_reset_n[7]),
     .scan_en           (scan_en),
     .allocate          (allocate),
     .set_valid         (set_valid),
@@ -413,7 +421,7 @@ module sacele_tmu
 
   tmu_completion u_completion (
     .clk             (core_clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (core_region_reset_n[6]),
     .port_rst_n      (core_port_reset_n[1]),
     .scan_en         (scan_en),
     .core_ready      (core_ready),
@@ -453,7 +461,7 @@ module sacele_tmu
   for (genvar s = 0; s < SLICES; s++) begin : g_service
     tmu_service_arb u_arb (
       .clk             (core_clk),
-      .rst_n           (core_reset_n),
+      .rst_n           (core_region_reset_n[6]),
       .scan_en         (scan_en),
       .probe_valid     (probe_valid[s]),
       .probe_desc      (probe_desc),
@@ -478,7 +486,7 @@ module sacele_tmu
 
   tmu_event_queue u_event_queue (
     .clk         (core_clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (core_region_reset_n[7]),
     .port_rst_n  (core_port_reset_n[3]),
     .scan_en     (scan_en),
     .push_valid  (event_valid),
@@ -503,7 +511,7 @@ module sacele_tmu
 
   tmu_core_regs u_core_regs (
     .clk                (core_clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (core_region_reset_n[7]),
     .scan_en            (scan_en),
     .access_valid       (access_valid),
     .access_write       (access_write),
@@ -556,7 +564,7 @@ module sacele_tmu
 
   tmu_reg_cdc_core u_cdc_core (
     .clk                 (core_clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (core_region_reset_n[7]),
     .core_ready          (core_ready),
     .request             (cross_request),
     .request_payload     (cross_request_payload),
