@@ -14,6 +14,16 @@ read_constraints
 set_wire_models
 set_flow_dont_use
 
+# Clock buffers of the clock flavour are freed for the tree
+if { $clock_vt ne "" } {
+  set clock_tag [string map {VT ""} $clock_vt]
+  if { [[ord::get_db] findMaster BUFx2_ASAP7_75t_$clock_tag] eq "NULL" } {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${clock_tag}_1x_220121a.lef
+  }
+}
+unset_dont_use [get_lib_cells [lsort -unique [concat $clock_root_buffer $clock_port_buffer \
+  $clock_buffers $leaf_buffer $macro_clock_buffer $slice_clock_buffer $clock_buffer_ladder]]]
+
 set_wire_rc -clock -layers $trunk_layers
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 
@@ -114,6 +124,8 @@ foreach clock [all_clocks] {
       -buffer_name clkbuf_port_[get_full_name $port] -net_name clknet_port_[get_full_name $port]
   }
 }
+estimate_parasitics -placement
+repair_clock_nets -max_wire_length $clock_port_wire
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -17,25 +17,35 @@ set top_layer     M7
 # Clock tree
 # ----------------------------------------------------------------------------
 
-set clock_root_buffer  BUFx16f_ASAP7_75t_L
-set clock_port_buffer  BUFx16f_ASAP7_75t_L
-set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set leaf_buffer        BUFx12f_ASAP7_75t_L
-set macro_clock_buffer BUFx12f_ASAP7_75t_L
+# Clock buffers are SLVT, as in the slice: the LVT tree reached 614 ps at
+# its latest register (T14) against the 590 ps budget.
+set clock_root_buffer  BUFx16f_ASAP7_75t_SL
+set clock_port_buffer  BUFx16f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set leaf_buffer        BUFx12f_ASAP7_75t_SL
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set cluster_size       14
 set cluster_diameter   25
-set slice_clock_buffer BUFx24_ASAP7_75t_L
+set slice_clock_buffer BUFx24_ASAP7_75t_SL
 
 # Buffers may stand over the slices until legal placement moves them off,
 # which shortened the tree's longest branches (spread 218 ps against 362).
-set tree_options       {-no_obstruction_aware}
+#
+# Without a buffer distance the builder drove level nets 170 x 190 um wide
+# from one BUFx24 (262 ps of slew at the next buffer's input): the tree
+# buffers its wires every 60 um instead.
+set tree_options       {-no_obstruction_aware -distance_between_buffers 60}
+
+# The wire from the clock port's buffer to the tree's root is repeated at
+# this length (um); unrepeated it ran 194 um with 192 ps of slew.
+set clock_port_wire    60
 
 # A subtree whose latest sink is more than the tolerance (ps) early gets
 # delay cells in front of it.
 set balance_passes    5
 set balance_tolerance 15
 
-set clock_buffer_ladder {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_buffer_ladder {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set clock_slew_target   36
 
 # ----------------------------------------------------------------------------
