@@ -119,13 +119,32 @@ foreach clock [all_clocks] {
     set box [$bterm getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - 2000)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - 1000)}]
+    set port_name [get_full_name $port]
     insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_port_buffer \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clkbuf_port_[get_full_name $port] -net_name clknet_port_[get_full_name $port]
+      -buffer_name clkbuf_port_$port_name -net_name clknet_port_$port_name
+
+    # Repeaters of the clock flavour, evenly spaced from the port buffer to
+    # the root, inserted from the root's end so that each drives the next.
+    # The resizer's own clock net repair used LVT buffers and also split
+    # the gated subtrees (653 to 711 ps of insertion).
+    set port_buffer [lindex [get_cells clkbuf_port_${port_name}*] 0]
+    set port_net [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction==output"]]
+    set loads [get_pins -quiet -of_objects $port_net -filter "direction==input"]
+    if { [llength $loads] != 1 } { continue }
+    lassign [pin_centre [lindex [sta::sta_to_db_pin [lindex $loads 0]] 0]] root_x root_y
+    set length [expr {(abs($root_x - $x) + abs($root_y - $y)) / double($dbu)}]
+    set repeaters [expr {int($length / $clock_port_wire)}]
+    for {set k $repeaters} {$k >= 1} {incr k -1} {
+      set fraction [expr {double($k) / ($repeaters + 1)}]
+      set net_name [get_full_name [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction==output"]]]
+      insert_buffer -net $net_name -buffer_cell $clock_port_buffer \
+        -location [list [expr {($x + ($root_x - $x) * $fraction) / $dbu}] [expr {($y + ($root_y - $y) * $fraction) / $dbu}]] \
+        -buffer_name clkbuf_port_${port_name}_$k -net_name clknet_port_${port_name}_$k
+    }
+    puts [format "clock port %s: %.1f um to the root, %d repeaters" $port_name $length $repeaters]
   }
 }
-estimate_parasitics -placement
-repair_clock_nets -max_wire_length $clock_port_wire
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -144,6 +144,9 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 # Channels
 # ----------------------------------------------------------------------------
 
-# The 10 um channels between slices carry wires only. Rows there would be
-# too short for a tap, so the tap step's 5 um halo removes them.
-set tap_halo 5.0
+# The 10 um channels between slices keep their rows, with the tap step's
+# halo of one micron from the slices, so that a long wire between the
+# strips can be repeated where it crosses the die's middle. Without rows
+# there, the repeaters of a wire from a far slice's pins to the east strip
+# stood up to 190 um apart (-297.3 ps at placement on the estimated view).
+set tap_halo 1.08

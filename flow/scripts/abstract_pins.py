@@ -8,9 +8,10 @@
 write_abstract_lef -bloat_occupied_layers covers every routing layer that
 the block uses with one obstruction, its signal pins included, so the top's
 router finds no access point on them (DRT-0073). Each signal pin shape is
-cut out of the obstructions of its own layer, widened by one spacing on
-every side, so that a wire on the pin's own track reaches it from outside
-the block while the neighbouring tracks stay covered. Supply pins stay
+cut out of the obstructions of its own layer, widened by the margin on
+every side (0.072 um in the flow, the M5 spacing to a wide shape), so that a wire on the pin's own
+track reaches it from outside the block with the spacing that the wide
+obstruction beside it asks for. Supply pins stay
 under the obstruction: the top's grid joins them by vias from above.
 
 Usage: abstract_pins.py ABSTRACT.lef MARGIN_UM

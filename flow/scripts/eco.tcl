@@ -146,9 +146,13 @@ global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_conge
 # Trunk nets with wire below the trunk layers lose their wires and take the
 # guides of a global route on the trunk layers alone (trunk_guides.tcl), so
 # the detailed router routes them again on M5 and M6.
+# A level may leave its trunks as routed (eco_trunk_guides 0): the slice's
+# trunk nets rerouted on their guides ended beside the rails with 89 M1 and
+# M2 spacing markers that no further route removed (R5, R6).
+if { ![info exists eco_trunk_guides] } { set eco_trunk_guides 1 }
 set guide_file $results_dir/5_3_trunk_guides.txt
 set trunk_guides [dict create]
-if { [file exists $guide_file] } {
+if { $eco_trunk_guides && [file exists $guide_file] } {
   set in [open $guide_file]
   foreach line [split [read $in] "\n"] {
     if { [llength $line] == 8 } { dict lappend trunk_guides [lindex $line 0] [lrange $line 1 end] }

@@ -28,7 +28,7 @@ write_abstract_lef -bloat_occupied_layers $estimate_dir/tmu_slice.body.lef
 # Signal pins are cut out of their layer's obstruction, as in the slice's
 # own abstract (views.tcl), so that the top's router reaches them.
 puts [exec python3 $::env(PROJECT_ROOT)/flow/scripts/abstract_pins.py \
-  $estimate_dir/tmu_slice.body.lef 0.024]
+  $estimate_dir/tmu_slice.body.lef 0.072]
 write_timing_model -scene slow -library_name tmu_slice_estimate -cell_name tmu_slice \
   $estimate_dir/tmu_slice.body.lib
 

@@ -18,9 +18,11 @@ if { $view eq "abstract" } {
   write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
   # The bloated obstruction covers the signal pins too, where the top's
   # router finds no access point (DRT-0073). Each signal pin is cut out of
-  # its layer's obstruction, one M5 spacing (0.024 um) wider on each side.
+  # its layer's obstruction, 0.072 um wider on each side, the M5 spacing
+  # to a wide shape: with 0.024 um the wide obstruction beside the pin
+  # left the top's router no access point on a slice clock pin.
   puts [exec python3 $::env(PROJECT_ROOT)/flow/scripts/abstract_pins.py \
-    $build_dir/$design_name.lef 0.024]
+    $build_dir/$design_name.lef 0.072]
   exit
 }
 

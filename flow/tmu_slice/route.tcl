@@ -29,6 +29,11 @@ set route_wns_floor -25
 # from taking setup below it, for the cost of its reroute.
 set eco_setup_margin 10
 
+# Trunk nets keep the detailed router's wires in the ECO stage: rerouted on
+# trunk-layer guides they left 85 to 93 spacing markers against the rails
+# (R5, R6). Their wire below M5 stays a listed miss.
+set eco_trunk_guides 0
+
 # ----------------------------------------------------------------------------
 # Trunk report
 # ----------------------------------------------------------------------------
