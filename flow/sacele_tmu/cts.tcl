@@ -61,8 +61,9 @@ set hold_margin  0
 # is worked.
 set setup_repair_options {-repair_tns 0}
 
-# Hold repair after the tree found 5,620 endpoints on the estimated slice
-# view and ran 27 minutes without finishing a pass. It is left to the runs
-# on the slice's own views, whose boundary arcs carry its clock latency.
-set hold_repair 0
+# Hold is repaired after the tree. On the tree of T11 it found 5,620
+# endpoints and ran 27 minutes without finishing a pass; the tree of T21,
+# with rows in the channels, left 2,718 endpoints below zero at the fast
+# corner, at worst -55.5 ps on the header skid registers.
+set hold_repair 1
 set hold_cells   {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}

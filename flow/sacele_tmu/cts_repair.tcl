@@ -23,12 +23,12 @@ source $::env(PROJECT_ROOT)/flow/$::env(LEVEL)/report_clocks.tcl
 # Repair
 # ----------------------------------------------------------------------------
 
-# Setup is repaired under the slow corner's derates alone, hold with both
-# sets applied, which reads the fast corner a few picoseconds pessimistic.
+# Setup is repaired under the slow corner's derates alone, and hold under
+# the fast corner's alone, as sign-off reads each of them.
 repair_design -max_wire_length $max_wire_length
 set_derate_role slow
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_repair_options
-set_derate_role both
+set_derate_role fast
 if { $hold_repair } {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0

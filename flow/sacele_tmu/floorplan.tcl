@@ -114,18 +114,22 @@ foreach name $events {
 # on the east edge north of the tracker, and the register port is on the
 # south edge. core_clk and core_rst_n enter at the middle of the north edge
 # with the scan and test pins around them.
+# A pin's location is its centre, so each stands half its length inside
+# the edge; centred on the edge, half of it lay outside the die (GRT-0036).
 set core_clk_x [expr {round($die_width / 2 / 0.048) * 0.048 + 0.012}]
-place_pin -pin_name core_clk   -layer M5 -location [list $core_clk_x $die_height] -pin_size {0.024 0.240}
-place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$core_clk_x + 0.960}] $die_height] \
+set north_pin_y [expr {$die_height - 0.120}]
+place_pin -pin_name core_clk   -layer M5 -location [list $core_clk_x $north_pin_y] -pin_size {0.024 0.240}
+place_pin -pin_name core_rst_n -layer M5 -location [list [expr {$core_clk_x + 0.960}] $north_pin_y] \
   -pin_size {0.024 0.240}
-place_pin -pin_name test_mode  -layer M5 -location [list [expr {$core_clk_x + 1.920}] $die_height] \
+place_pin -pin_name test_mode  -layer M5 -location [list [expr {$core_clk_x + 1.920}] $north_pin_y] \
   -pin_size {0.024 0.240}
 
 # The ready and valid outputs stand at the north ends of their edges. Each
 # is gated by its own copy of the core reset register, which the placer
 # puts beside the pin.
 set gated_y [expr {round(($core_y1 - 1.0 - 0.012) / 0.048) * 0.048 + 0.012}]
-foreach {name x step} [list hdr_ready 0 0 cpl_ready 0 1 res_valid $die_width 0 evt_valid $die_width 1] {
+foreach {name x step} [list hdr_ready 0.120 0 cpl_ready 0.120 1 res_valid [expr {$die_width - 0.120}] 0 \
+                          evt_valid [expr {$die_width - 0.120}] 1] {
   place_pin -pin_name $name -layer M4 -location [list $x [expr {$gated_y - $step * 0.960}]] \
     -pin_size {0.240 0.024}
 }

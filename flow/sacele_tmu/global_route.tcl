@@ -58,8 +58,22 @@ proc route_overflow {command report} {
 # signal pins cut out of the obstruction (abstract_pins.py), so pin access
 # needs no help here.
 
+# The tree's root nets carry a non-default rule (double spacing). Under
+# congestion the router disabled those rules a few nets a round, with five
+# more iterations each time, and ran for over half an hour (T21). The rules
+# are taken off before the route: the trunks stay on M6 and M7.
+set ndr_nets 0
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "non-default rules taken off $ndr_nets nets"
+
 pin_access
-set overflow [route_overflow {global_route -allow_congestion} $reports_dir/5_1_congestion.rpt]
+set overflow [route_overflow [list global_route -allow_congestion -congestion_iterations $congestion_iterations] \
+  $reports_dir/5_1_congestion.rpt]
 puts "global route overflow: $overflow"
 if { $overflow > 0 } {
   write_stage 5_1_grt_failed

@@ -18,6 +18,10 @@ set layer_adjustments {
   M7 0.15
 }
 
+# Iterations of the router's overflow removal, so that a route that cannot
+# converge ends with its congestion report instead of running on.
+set congestion_iterations 20
+
 # Detailed routing starts only from a global route with no overflow. The
 # placed top misses setup by about 330 ps, a known miss, so the slack
 # floor only stops a route that has lost much more than that.

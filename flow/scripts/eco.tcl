@@ -92,6 +92,7 @@ puts "clock buffers sized up: $resized"
 # take setup below it, since the reroute of the touched nets costs setup
 # again (R5 lost 20 ps to hold repair with no setup margin).
 if { ![info exists eco_setup_margin] } { set eco_setup_margin 0 }
+if { ![info exists eco_hold_margin] } { set eco_hold_margin $hold_margin }
 set_derate_role slow
 if { $setup_before < $eco_setup_margin } {
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
@@ -99,9 +100,9 @@ if { $setup_before < $eco_setup_margin } {
 # Hold is held to the level's margin on the extracted parasitics, since
 # this is the last repair before sign-off.
 set_derate_role both
-if { $hold_before < $hold_margin } {
+if { $hold_before < $eco_hold_margin } {
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $eco_setup_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   set_dont_use [get_lib_cells $hold_cells]
 }
 

@@ -41,7 +41,10 @@ add_pdn_connect -grid slice -layers {M5 M6}
 # dropped 1.36% of the supply in its vias (run R5). Straps every 1.08 um
 # over the regfile and the descriptor macro, and every 2.16 um over the way
 # macros, whose M5 also carries the lookups, give each M4 bar four to eight
-# times the vias. Each master gets a grid of its own, found by query.
+# times the vias. Each master gets a grid of its own, found by query. The
+# grid has no halo, so that the core's M5 straps run on up to each macro's
+# edge: with a 1 um halo they stopped short of it, and a clock buffer
+# beside a way macro dropped 0.91% (R7).
 set macro_strap_pitch {
   fakeregfile_64x64 1.08
   fakeram_256x128   1.08
@@ -57,7 +60,7 @@ foreach master [dict keys $masters] {
     error "pdn_slice.tcl: no M5 strap pitch for macro $master"
   }
   define_pdn_grid -name macro_$master -voltage_domains CORE -macro -cells $master \
-    -halo {1.0 1.0 1.0 1.0}
+    -halo {0 0 0 0}
   add_pdn_stripe -grid macro_$master -layer M5 -width 0.12 -spacing 0.072 \
     -pitch [dict get $macro_strap_pitch $master] -offset 0.300
   add_pdn_connect -grid macro_$master -layers {M4 M5}

@@ -25,9 +25,13 @@ set layer_adjustments {
 # worst setup slack at the slow corner no worse than this (ps).
 set route_wns_floor -25
 
-# The ECO stage repairs setup to this margin (ps) and keeps hold repair
-# from taking setup below it, for the cost of its reroute.
-set eco_setup_margin 10
+# The ECO stage edits only a routed slice that misses setup or hold (ps),
+# and then repairs to these margins. Every edit costs a reroute, which on
+# this slice left 85 to 114 M1 and M2 spacing markers between root clock
+# nets and the rails (R5 to R7), and the reroute took back the setup that
+# repair had gained (+8.5 to -13.5 ps in R6).
+set eco_setup_margin 0
+set eco_hold_margin  0
 
 # Trunk nets keep the detailed router's wires in the ECO stage: rerouted on
 # trunk-layer guides they left 85 to 93 spacing markers against the rails
