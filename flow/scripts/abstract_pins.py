@@ -14,9 +14,14 @@ track reaches it from outside the block with the spacing that the wide
 obstruction beside it asks for. Supply pins stay
 under the obstruction: the top's grid joins them by vias from above.
 
-Usage: abstract_pins.py ABSTRACT.lef MARGIN_UM
-The file is rewritten in place. The script fails when the file cannot be
-read, or has no obstruction section or no signal pin.
+Usage: abstract_pins.py ABSTRACT.lef MARGIN_UM [DETAILED.lef LAYER ...]
+
+With a detailed abstract (write_abstract_lef without bloat) and layers
+named after it, the obstructions of those layers are taken from the
+detailed abstract instead, shape by shape, so that the top may route on
+them between the block's own wires. The file is rewritten in place. The
+script fails when a file cannot be read, or has no obstruction section or
+no signal pin, or when a named layer has no obstruction in either file.
 """
 
 import re
@@ -62,14 +67,68 @@ def subtract(rect, holes):
     return merged, True
 
 
+def obstruction_rects(lines):
+    """Obstruction rectangles of an abstract, by layer, as text lines."""
+    rects, in_obs, layer, seen = {}, False, None, False
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obs, seen = True, True
+        elif in_obs and words[:1] == ["END"]:
+            in_obs = False
+        elif in_obs and LAYER.match(line):
+            layer = LAYER.match(line).group(1)
+        elif in_obs and RECT.match(line):
+            rects.setdefault(layer, []).append(line)
+    return rects, seen
+
+
+def detailed_layers(lines, detail_path, layers):
+    """Replace the obstructions of the named layers by the detailed ones."""
+    try:
+        detail = open(detail_path).read().split("\n")
+    except OSError as error:
+        fail(f"cannot read {detail_path}: {error}")
+    detail_rects, seen = obstruction_rects(detail)
+    if not seen:
+        fail(f"no obstruction section in {detail_path}")
+    own_rects, _ = obstruction_rects(lines)
+    for layer in layers:
+        if layer not in own_rects and layer not in detail_rects:
+            fail(f"no obstruction on {layer} in either abstract")
+    out, in_obs, layer = [], False, None
+    for line in lines:
+        words = line.split()
+        if words[:1] == ["OBS"]:
+            in_obs = True
+        elif in_obs and words[:1] == ["END"]:
+            for name in layers:
+                if detail_rects.get(name):
+                    out.append(f"    LAYER {name} ;")
+                    out.extend(detail_rects[name])
+            in_obs = False
+        elif in_obs and LAYER.match(line):
+            layer = LAYER.match(line).group(1)
+            if layer in layers:
+                continue
+        elif in_obs and layer in layers:
+            continue
+        out.append(line)
+    print(f"abstract_pins.py: obstructions of {layers} taken from {detail_path}: "
+          + ", ".join(f"{name} {len(detail_rects.get(name, []))} shapes" for name in layers))
+    return out
+
+
 def main():
-    if len(sys.argv) != 3:
-        fail("usage: abstract_pins.py ABSTRACT.lef MARGIN_UM")
+    if len(sys.argv) < 3 or len(sys.argv) == 4:
+        fail("usage: abstract_pins.py ABSTRACT.lef MARGIN_UM [DETAILED.lef LAYER ...]")
     path, margin = sys.argv[1], float(sys.argv[2])
     try:
         lines = open(path).read().split("\n")
     except OSError as error:
         fail(f"cannot read {path}: {error}")
+    if len(sys.argv) > 4:
+        lines = detailed_layers(lines, sys.argv[3], sys.argv[4:])
 
     # Signal pin shapes by layer
     pins = {}

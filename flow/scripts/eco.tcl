@@ -67,11 +67,16 @@ puts [format "before the ECO: setup %.1f ps (slow), hold %.1f ps" $setup_before 
 global_route -start_incremental
 
 # Slew, capacitance and fanout on data nets, then clock buffers whose loads
-# see more than the clock slew target on routed parasitics
-repair_design -max_wire_length $max_wire_length
+# see more than the clock slew target on routed parasitics. A level may
+# leave both to sign-off's electrical check (eco_repair_design 0), since
+# every edit costs a reroute.
+if { ![info exists eco_repair_design] } { set eco_repair_design 1 }
+if { $eco_repair_design } {
+  repair_design -max_wire_length $max_wire_length
+}
 
 set resized 0
-foreach inst [get_cells -quiet {clkbuf* delaybuf*}] {
+foreach inst [expr {$eco_repair_design ? [get_cells -quiet {clkbuf* delaybuf*}] : {}}] {
   set master [get_property $inst ref_name]
   set step [lsearch $clock_buffer_ladder $master]
   if { $step < 0 || $step == [llength $clock_buffer_ladder] - 1 } { continue }

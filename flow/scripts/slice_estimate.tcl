@@ -25,10 +25,12 @@ if { [file tail $placed] eq "3_2_place.odb" } {
 set estimate_dir $build_dir/estimate
 file mkdir $estimate_dir
 write_abstract_lef -bloat_occupied_layers $estimate_dir/tmu_slice.body.lef
-# Signal pins are cut out of their layer's obstruction, as in the slice's
-# own abstract (views.tcl), so that the top's router reaches them.
+write_abstract_lef $estimate_dir/tmu_slice.detailed.lef
+# Signal pins are cut out of their layer's obstruction, and M6 keeps the
+# block's own shapes, as in the slice's own abstract (views.tcl).
 puts [exec python3 $::env(PROJECT_ROOT)/flow/scripts/abstract_pins.py \
-  $estimate_dir/tmu_slice.body.lef 0.072]
+  $estimate_dir/tmu_slice.body.lef 0.072 $estimate_dir/tmu_slice.detailed.lef M6]
+file delete $estimate_dir/tmu_slice.detailed.lef
 write_timing_model -scene slow -library_name tmu_slice_estimate -cell_name tmu_slice \
   $estimate_dir/tmu_slice.body.lib
 

@@ -16,13 +16,18 @@ set view         $::env(VIEW_CORNER)
 if { $view eq "abstract" } {
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $build_dir/$design_name.lef
+  write_abstract_lef $build_dir/$design_name.detailed.lef
   # The bloated obstruction covers the signal pins too, where the top's
   # router finds no access point (DRT-0073). Each signal pin is cut out of
   # its layer's obstruction, 0.072 um wider on each side, the M5 spacing
   # to a wide shape: with 0.024 um the wide obstruction beside the pin
   # left the top's router no access point on a slice clock pin.
+  # M6 keeps the block's own shapes (13% of the slice, its supply straps
+  # aside), so that the top routes across a slice on M6 as well as M7:
+  # with M6 covered whole, a slice offered no horizontal track, and the
+  # top's global route overflowed on more than 20,000 edges (T22).
   puts [exec python3 $::env(PROJECT_ROOT)/flow/scripts/abstract_pins.py \
-    $build_dir/$design_name.lef 0.072]
+    $build_dir/$design_name.lef 0.072 $build_dir/$design_name.detailed.lef M6]
   exit
 }
 

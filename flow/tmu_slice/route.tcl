@@ -33,6 +33,11 @@ set route_wns_floor -25
 set eco_setup_margin 0
 set eco_hold_margin  0
 
+# Nor does it repair slew on a slice that meets timing: even six touched
+# nets took the reroute from +8.5 to -6.2 ps of setup (R8), because the
+# detailed router also reroutes the root clock nets beside them.
+set eco_repair_design 0
+
 # Trunk nets keep the detailed router's wires in the ECO stage: rerouted on
 # trunk-layer guides they left 85 to 93 spacing markers against the rails
 # (R5, R6). Their wire below M5 stays a listed miss.
