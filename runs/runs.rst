@@ -42,6 +42,10 @@ C10  tmu_slice   84.564 x 169.020   24,885  3,630.3   59.2%  +3.5    0         +
 G3   tmu_slice   84.564 x 169.020   24,981  3,641.1   59.3%  +2.6    0         +5.0     0         not run  slice_clock_domains.rst
 R4   tmu_slice   84.564 x 169.020   24,981  3,641.1   59.3%  +15.5   0         -0.8     0         0        slice_clock_domains.rst
 R5   tmu_slice   84.564 x 169.020   25,053  3,648.4   59.4%  -5.0    -30.8     +4.6     0         85       slice_clock_domains.rst
+R6   tmu_slice   84.564 x 169.020   25,049  3,648.4   59.4%  -13.5     --        +4.1     0         93       slice_grid.rst
+R7   tmu_slice   84.564 x 169.020   25,049  3,648.4   59.4%  -5.7    -36.1     +3.9     0         114      slice_grid.rst
+R8   tmu_slice   84.564 x 169.020   24,993  3,642.7   59.4%  -6.2    -39.2     +0.9     0         114      slice_grid.rst
+R9   tmu_slice   84.564 x 169.020   24,991  3,642.4   59.4%  +17.8   0         +0.9     0         0        slice_grid.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
 T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst
@@ -57,6 +61,14 @@ T12  sacele_tmu  300.348 x 390.420  55,700  8,144.3   60.1%  -421.8  -157,095  -
 T13  sacele_tmu  300.348 x 390.420  55,427  8,098.7   60.1%  -280.5  -85,408   -15.2    not run   not run  top_real_views.rst
 T14  sacele_tmu  300.348 x 390.420  59,515  8,960.0   60.9%  -584.4  -222,889  -125.7   not run   not run  top_real_views.rst
 T15  sacele_tmu  300.348 x 390.420  55,492  8,138.8   60.1%  -459.7  -163,855  -17.7    not run   not run  top_real_views.rst
+T16  sacele_tmu  300.348 x 390.420  55,531  8,142.4   60.1%  -471.0  -184,849  -18.3    not run   not run  top_channels.rst
+T17  sacele_tmu  300.348 x 390.420  --      --        --     -232.4  -549.5    -17.3    not run   not run  top_channels.rst
+T18  sacele_tmu  300.348 x 390.420  57,166  8,279.5   60.3%  -297.3  -9,373    -17.9    not run   not run  top_channels.rst
+T20  sacele_tmu  300.348 x 390.420  55,669  8,047.8   60.1%  +11.8   0         -18.2    not run   not run  top_channels.rst
+T21  sacele_tmu  300.348 x 390.420  58,840  8,692.0   --     +2.9    0         -85.6    not run   not run  top_channels.rst
+T22  sacele_tmu  300.348 x 390.420  61,555  8,974.2   --     +1.8    --        -17.4    >20,000   not run  top_channels.rst
+T23  sacele_tmu  300.348 x 390.420  61,555  8,974.2   --     +1.8    --        -17.4    7,823     not run  top_channels.rst
+T24  sacele_tmu  300.348 x 390.420  61,555  8,974.2   --     +1.8    --        -17.4    3,945     not run  top_channels.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -98,6 +110,22 @@ layout whose netlist is not the RTL). T12 is their placement, T13 adds
 anchors for the core reset's port copies, T14 is the tree of T12 without
 hold repair, and T15 is T13 with the reset synchronizer's distribution
 register kept apart. Hold of T14 is read with both derate sets.
+
+R5 was run again by ``make signoff`` from a clean checkout of commit
+fac90d8 and gave the same figures. R6 to R9 are this session's slice
+runs on the placement and tree of S7 and C10: R6 gives each macro M5
+straps of its own grid, R7 leaves the trunk nets as routed in the ECO
+stage, R8 edits only on a timing miss and R9 takes the macro grids' halo
+to zero (``slice_grid.rst``). Their router markers are the ECO route's
+own report; sign-off's routing check and DRC passed on R7 and R9. R6's
+setup is read with both derate sets, the others' at the slow corner
+alone.
+
+T16 to T21 ran on the estimated slice view of this session's placed
+slice, and T22 to T24 on the slice's own views of R7
+(``top_channels.rst``). T21 to T23 carry their figures after the tree and
+its repair; the overflow column of T22 to T24 is the number of congested
+edges in the global route's report, which stops at 20,000.
 
 The runs before S1 on a stand-in netlist, the WAYS comparison and the power grid
 trials are described in their own records (``slice_first_synthesis.rst``,

@@ -122,9 +122,50 @@ The probe also showed seven top pins half outside the die (GRT-0036):
 ``place_pin -location`` names the pin's centre, and these stood on the
 edge. They now stand half their length inside.
 
-7 Not checked
+7 The slice's own views (T22 to T24)
+====================================
+
+T22 to T24 are the top of this session's RTL on the slice's own views of
+R7, with the pins inside the die and hold repaired after the tree under
+the fast corner's derates. Placement gave +3.9 ps with no failing
+endpoint (55,731 cells, 60.1% of the core). The tree reached 436.4 to
+495.6 ps at the registers (mean 470.2 ps, spread 59.1 ps), with the slice
+clock pins hung at 224.7 to 254.6 ps for the slice's own latency of
+228.1 ps; repair then gave +1.8 ps of setup at the slow corner and put in
+2,992 hold buffers (3.4% of cell area), after which hold read -17.4 ps
+under both derate sets. Clock slew reached 76.0 ps at register clock
+pins and 216.5 ps at the input of a balance delay cell
+(``clkdelay_10973626``), against 40 ps.
+
+T22's global route ended with congestion on more than 20,000 edges (the
+report stops there), 99% of them above the east slices, with horizontal
+capacity zero: the slice's abstract covered M1 to M6 whole, so a slice
+offered only M7, a vertical layer, and every east-west wire had to pass
+through the 10 um horizontal channel or the strips. The slice's abstract
+now keeps its own M6 shapes, 13% of its area apart from the supply
+straps, which are pins. T23, the same run with that abstract, ended with
+7,823 congested edges: 1,132 in the horizontal channel and the rest above
+the east slices between y = 140 and 230 um, the band around that channel.
+
+T24 routed T23's tree database again with less room kept for the detailed
+router (layer adjustments M2 0.30, M3 0.20, M4 and M5 0.10, M6 and M7
+0.05, against 0.45, 0.30, 0.20 and 0.15): 3,945 congested edges with an
+overflow of 7,012 (T23: 16,520), all of them between x = 141 and 223 um,
+above the east slices and in the horizontal channel between them. The
+west column had none. Three approaches have now missed a routable top: the
+abstract as it was (T22), M6 opened above the slices (T23), and less room
+kept for the detailed router (T24). The band around the
+horizontal channel on the east side carries more east-west and
+north-south wire than the slices' M6 and M7 and the channel's rows leave
+room for; which units' wires they are was not traced in this session.
+The next step is that trace, then moving the logic that the wires join
+(the service arbiters and completion checks stand in the east strip at
+mid-height, with their slices' pins at the die's north and south edges).
+
+8 Not checked
 =============
 
 The estimated view has no internal clock latency, so T16 to T21's tree
 and hold figures rest on it and are estimates. No T run here reached
-detailed routing.
+detailed routing, so the top has no GDS, trunk report, IR drop, flat
+timing, DRC or LVS.

@@ -9,23 +9,27 @@
 
 # Room kept on each layer for the detailed router. M2 and M3 carry the pin
 # access under the strips, and M7 shares its tracks with the mesh's straps.
+# With 0.45, 0.30, 0.20 and 0.15 the global route of T23 ended with 7,823
+# congested edges; with these, T24 ended with 3,945, all of them above the
+# east slices and in the channel between them.
 set layer_adjustments {
-  M2 0.45
-  M3 0.30
-  M4 0.20
-  M5 0.15
-  M6 0.15
-  M7 0.15
+  M2 0.30
+  M3 0.20
+  M4 0.10
+  M5 0.10
+  M6 0.05
+  M7 0.05
 }
 
 # Iterations of the router's overflow removal, so that a route that cannot
 # converge ends with its congestion report instead of running on.
 set congestion_iterations 20
 
-# Detailed routing starts only from a global route with no overflow. The
-# placed top misses setup by about 330 ps, a known miss, so the slack
-# floor only stops a route that has lost much more than that.
-set route_wns_floor -450
+# Detailed routing starts only from a global route with no overflow and a
+# worst setup slack at the slow corner no worse than this (ps). The top
+# met setup after its tree (+1.8 ps in T22), so the floor is that of the
+# slice.
+set route_wns_floor -25
 
 # ----------------------------------------------------------------------------
 # Trunk report

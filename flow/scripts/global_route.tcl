@@ -69,7 +69,11 @@ if { $overflow > 0 } {
 estimate_parasitics -global_routing
 report_stage 5_0_grt
 
-repair_design -max_wire_length $max_wire_length
+# Slew is repaired here with the level's margin (percent), since the ECO
+# stage of a level that meets timing makes no edit, and extracted wires
+# are slower than global-route estimates.
+if { ![info exists grt_slew_margin] } { set grt_slew_margin 0 }
+repair_design -max_wire_length $max_wire_length -slew_margin $grt_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -38,6 +38,11 @@ set eco_hold_margin  0
 # detailed router also reroutes the root clock nets beside them.
 set eco_repair_design 0
 
+# Slew repair at global route keeps this margin (percent) below the limit:
+# without the ECO stage's repair, 21 pins of R9 reached 101.7 ps on
+# extracted wires against the 90 ps limit.
+set grt_slew_margin 20
+
 # Trunk nets keep the detailed router's wires in the ECO stage: rerouted on
 # trunk-layer guides they left 85 to 93 spacing markers against the rails
 # (R5, R6). Their wire below M5 stays a listed miss.
