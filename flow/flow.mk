@@ -239,15 +239,14 @@ SLICE_ESTIMATE_LIB = $(BUILD_ROOT)/tmu_slice/estimate/tmu_slice.lib
 SLICE_ABSTRACT    ?= $(if $(wildcard $(SLICE_VIEW_LEF)),$(TOP_SLICE_VIEWS)/tmu_slice.lef,$(SLICE_ESTIMATE_LEF))
 SLICE_TIMING      ?= $(if $(wildcard $(SLICE_VIEW_LIB)),$(TOP_SLICE_VIEWS)/tmu_slice_slow.lib,$(SLICE_ESTIMATE_LIB))
 
-$(call content_stamp,$(BUILD_ROOT)/sacele_tmu/stamps/slice_views,$(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) \
-  $(SLICE_VIEW_FAST),)
-
-# The fast view is read beside the slow one at the fast corner (setup.tcl).
-$(TOP_SLICE_VIEWS)/tmu_slice.lef $(TOP_SLICE_VIEWS)/tmu_slice_slow.lib &: $(BUILD_ROOT)/sacele_tmu/stamps/slice_views
-	@test -f $(SLICE_VIEW_LEF) -a -f $(SLICE_VIEW_LIB) -a -f $(SLICE_VIEW_FAST) \
-	  || (echo "no slice views in $(dir $(SLICE_VIEW_LEF))"; exit 1)
-	mkdir -p $(TOP_SLICE_VIEWS)
-	cp $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST) $(TOP_SLICE_VIEWS)/
+# The copies are brought up to date while make reads this file, so that
+# the top's stamps hash the same views in every make call. Made by a rule,
+# a copy was missing when the first call hashed it, and the next call
+# (make signoff's next step) found a new hash and built the top again.
+ifneq ($(wildcard $(SLICE_VIEW_LEF)),)
+$(shell mkdir -p $(TOP_SLICE_VIEWS) && for f in $(SLICE_VIEW_LEF) $(SLICE_VIEW_LIB) $(SLICE_VIEW_FAST); do \
+  test -f $$f || exit 1; cmp -s $$f $(TOP_SLICE_VIEWS)/$$(basename $$f) || cp $$f $(TOP_SLICE_VIEWS)/; done)
+endif
 
 # The top's clock buffers are SLVT too.
 sacele_tmu_CLOCK_VT = SLVT

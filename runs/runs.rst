@@ -46,6 +46,7 @@ R6   tmu_slice   84.564 x 169.020   25,049  3,648.4   59.4%  -13.5     --       
 R7   tmu_slice   84.564 x 169.020   25,049  3,648.4   59.4%  -5.7    -36.1     +3.9     0         114      slice_grid.rst
 R8   tmu_slice   84.564 x 169.020   24,993  3,642.7   59.4%  -6.2    -39.2     +0.9     0         114      slice_grid.rst
 R9   tmu_slice   84.564 x 169.020   24,991  3,642.4   59.4%  +17.8   0         +0.9     0         0        slice_grid.rst
+R10  tmu_slice   84.564 x 169.020   25,294  3,666.2   59.5%  +15.0   0         +1.3     0         0        slice_grid.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
 T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst
@@ -112,12 +113,13 @@ hold repair, and T15 is T13 with the reset synchronizer's distribution
 register kept apart. Hold of T14 is read with both derate sets.
 
 R5 was run again by ``make signoff`` from a clean checkout of commit
-fac90d8 and gave the same figures. R6 to R9 are this session's slice
+fac90d8 and gave the same figures. R6 to R10 are this session's slice
 runs on the placement and tree of S7 and C10: R6 gives each macro M5
 straps of its own grid, R7 leaves the trunk nets as routed in the ECO
-stage, R8 edits only on a timing miss and R9 takes the macro grids' halo
-to zero (``slice_grid.rst``). Their router markers are the ECO route's
-own report; sign-off's routing check and DRC passed on R7 and R9. R6's
+stage, R8 edits only on a timing miss, R9 takes the macro grids' halo
+to zero and R10 repairs slew at global route with a 20% margin
+(``slice_grid.rst``). Their router markers are the ECO route's
+own report; sign-off's routing check and DRC passed on R7, R9 and R10. R6's
 setup is read with both derate sets, the others' at the slow corner
 alone.
 

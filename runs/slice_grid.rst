@@ -5,8 +5,8 @@
    ===========================================================================
 
 =====================================================
-Slice grid and ECO stage (R5 again, R6 to R9)
-=====================================================
+Slice grid and ECO stage (R5 again, R6 to R10)
+======================================================
 
 1 Runs
 ======
@@ -21,6 +21,7 @@ R6     M5 straps of each macro's own grid (1.08 um over the count regfile
 R7     R6 with the trunk nets left as routed in the ECO stage
 R8     R7's route with an ECO stage that edits only on a setup or hold miss
 R9     R8 with the macro grids' halo taken to zero
+R10    R9 with slew repaired at global route with a 20% margin
 =====  ===================================================================
 
 2 Clean checkout (R5 again)
@@ -73,8 +74,46 @@ and +1.9 ps of hold (both derate sets). R8 and R9 therefore edit only a
 slice that misses setup or hold, so that the routed wires stand unless a
 repair is due; the resizer's slew repair still touched six nets in R8.
 
-5 Not checked
+R8 touched six nets (the resizer's slew repair) and still lost 14.7 ps:
+setup read -6.2 ps after its reroute, with 114 markers again. The
+detailed router reroutes the root clock nets beside any touched net, so
+an edit costs the trunks their routed delay. R9's ECO stage made no edit
+(setup +17.5 ps, hold +0.9 ps under both derate sets), and its sign-off
+run passed setup and hold but found 21 pins above the 90 ps slew limit,
+at worst 101.7 ps (``place5782/A``, ``u_queues.lookup_input[154]/SI``),
+which the ECO stage's slew repair had mended before. R10 repairs slew at
+global route with a 20% margin, before the detailed route: its route
+ended with no marker, and its ECO stage again made no edit (setup
++15.0 ps at the slow corner, hold +1.3 ps under both derate sets).
+
+5 Results of R10
+================
+
+R10's sign-off run (signoff 1.6d) ended::
+
+    PASS  equiv, lvs, routing, drc, gatesim, electrical, clocks, bench,
+          rtl, coverage, mutants, power and the rest
+    FAIL  slack        36 of 37 items passed
+            fail pending/*: nothing fails under the pending row
+            tmu_slice:slack: remove the row
+    OPEN  ir           0 of 2 items passed
+            fail drop/VDD: 0.90729 % (at most 0.5), 6.35 mV at
+            clkbuf_macro_2 (65.07, 85.05)
+            fail drop/VSS: 0.58529 % (at most 0.5), 4.1 mV at
+            clkbuf_macro_2 (65.07, 84.78)
+    figures: setup_slack_ns=0.018398 hold_slack_ns=0.005347
+             cell_area_um2=3666.2 wire_length_um=1.5144e+05 power_mw=42.552
+
+Setup and hold pass (+18.4 ps and +5.3 ps); the slack check failed only
+on the pending row of R5's setup miss, which is removed. The routed
+targets script read 59.5% utilization (against 56%), SLVT 1.9% of cells,
+hold buffers 5.3% of cell area, insertion 254.3 ps at the latest register
+and skew 40.9 ps, and the trunk report 63.36 um of trunk wire below M5.
+VSS now misses at the same clock buffer (0.585%, against 0.493% in R7).
+
+6 Not checked
 =============
 
-R8's and R9's figures are in the run table once their stages end; the
-trunk wire below M5 was not reworked in this session.
+The trunk wire below M5 was not reworked in this session (63.4 um in
+R10), and the cause of the clock buffer's drop was not found: the core's
+strap pair 1.2 um from it runs whole in R9, and its drop did not move.

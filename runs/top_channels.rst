@@ -157,10 +157,14 @@ abstract as it was (T22), M6 opened above the slices (T23), and less room
 kept for the detailed router (T24). The band around the
 horizontal channel on the east side carries more east-west and
 north-south wire than the slices' M6 and M7 and the channel's rows leave
-room for; which units' wires they are was not traced in this session.
-The next step is that trace, then moving the logic that the wires join
-(the service arbiters and completion checks stand in the east strip at
-mid-height, with their slices' pins at the die's north and south edges).
+room for. Of the 4,145 nets with a route guide in that band (x = 141 to
+223 um, y = 140 to 230 um) in T24, 3,280 join only cells without a
+hierarchical name (buffers and the logic that flat synthesis renamed);
+among the named registers, the register unit (``u_core_regs``, 346 nets
+to or from it), the reply registers of slices 2 and 3 (``g_reply[2]``,
+``g_reply[3]``) and the service arbiter of slice 1 lead. The next step is
+to trace the unnamed nets through their buffers to the registers at
+their ends and move the logic that they join.
 
 8 Not checked
 =============
