@@ -1,0 +1,60 @@
+..
+   ===========================================================================
+   release.rst
+   make signoff from a clean checkout
+   ===========================================================================
+
+==============================================
+make signoff from a clean checkout
+==============================================
+
+1 Commit fac90d8
+================
+
+A clean clone of commit fac90d8 ran ``make signoff`` on eight threads,
+with an empty build folder and HOME. The slice reached its GDS after 56
+minutes, its views after 57 and the end of its sign-off run after 68,
+with R5's figures (``slice_grid.rst``). The run was stopped in the top's
+placement, because the top's flow had changed since that commit, so it
+has no total time.
+
+2 Commit 6347e5b
+================
+
+A clean clone of commit 6347e5b ran ``make signoff`` on six threads
+(``FLOW_THREADS=6 SIGNOFF_JOBS=6``), with an empty build folder and HOME,
+and ended::
+
+    signoff steps took 134 minutes
+    signoff failed: signoff-top slice-trunk top-trunk check-routed-slice
+                    check-routed-top flat-timing
+
+=================  ==================================================
+Step               Result
+=================  ==================================================
+signoff-slice      slice GDS after 53 minutes, sign-off run ended
+                   after 68: OPEN (IR drop 0.910%, setup -1.3 ps on
+                   5 endpoints after that commit's ECO edits, record)
+signoff-top        failed: global route overflow, with the slice's M6
+                   covered whole (as in T22)
+xcheck             PASS at both levels
+scan-sim-slice     PASS, 4 chains, 1,224 cycles
+scan-sim-top       PASS, 20 chains of the placed top, 3,306 cycles
+slice-trunk        TRUNK-FAIL 93.68 um of trunk wire below M5
+top-trunk          failed: no final top database (ORD-0007)
+check-routed-slice utilization 59.3% against 56% (other targets pass)
+check-routed-top   failed: cannot read the top's final database
+flat-timing        failed in all four sessions: no routed top
+=================  ==================================================
+
+The scan shift step placed the top a second time. The top's stamps hashed
+the copies of the slice's views, which the first call made only after it
+had hashed them, so the next call found a new hash. Commit 3a2699d makes
+the copies while make reads its files.
+
+3 Not checked
+=============
+
+No clean-checkout run has been made of the later commits, whose slice
+flow gives R10 (``slice_grid.rst``) and whose top flow still overflows at
+global route (T24).

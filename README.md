@@ -77,7 +77,17 @@ are in `make signoff`; their last results are in the release run below.
 `signoff run --early` passes on the placed slice and on the top netlist
 (CI).
 
-`make signoff` from a clean checkout: RELEASE_TEXT
+`make signoff` from a clean checkout of commit 6347e5b, on six threads,
+took 134 minutes and failed at the top's global route (overflow, as in
+T22). The slice reached its GDS after 53 minutes and the end of its
+sign-off run after 68 (open: IR drop, setup -1.3 ps after that commit's
+ECO edits, and the record). The four-state reset simulation passed at
+both levels, and the scan shift simulation through the slice's 4 chains
+and the placed top's 20 chains. The slice's trunk report (93.7 um below
+M5) and routed targets (utilization 59.3%) failed, and the top's trunk
+report, routed targets and flat timing failed for want of a routed top.
+That run also placed the top a second time for the scan simulation,
+which commit 3a2699d removes.
 
 ## Status
 
