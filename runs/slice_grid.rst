@@ -111,6 +111,12 @@ hold buffers 5.3% of cell area, insertion 254.3 ps at the latest register
 and skew 40.9 ps, and the trunk report 63.36 um of trunk wire below M5.
 VSS now misses at the same clock buffer (0.585%, against 0.493% in R7).
 
+A second sign-off run of R10, with ``--record`` and the slack row gone from
+the pending list, passed slack and wrote 17 figures to
+``runs/signoff.csv``; it failed only on the pending row of the record
+(``nothing fails under the pending row tmu_slice:record``), which is
+removed with that file committed, and IR drop stayed open.
+
 6 Not checked
 =============
 
