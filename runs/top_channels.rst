@@ -162,9 +162,26 @@ room for. Of the 4,145 nets with a route guide in that band (x = 141 to
 hierarchical name (buffers and the logic that flat synthesis renamed);
 among the named registers, the register unit (``u_core_regs``, 346 nets
 to or from it), the reply registers of slices 2 and 3 (``g_reply[2]``,
-``g_reply[3]``) and the service arbiter of slice 1 lead. The next step is
-to trace the unnamed nets through their buffers to the registers at
-their ends and move the logic that they join.
+``g_reply[3]``) and the service arbiter of slice 1 lead. Traced through
+buffers and unnamed logic (up to six cells) to the named registers at
+their ends, the 4,068 signal nets of the band are led by::
+
+    339  u_core_regs     -> u_core_regs
+    319  (unnamed)       -> u_merge
+    223  (unnamed)       -> u_core_regs
+    153  g_service[1]    -> (unnamed)
+    126  u_core_regs     -> g_reply[0]
+    126  g_service[1]    -> g_service[1]
+    117  g_reply[2]      -> u_core_regs
+    114  g_service[0]    -> g_service[0]
+    111  g_reply[0]      -> u_core_regs
+     87  u_core_regs     -> g_reply[2]
+
+The register unit is spread across the east half and talks to the reply
+registers beside all four slices' pins, and the service arbiters' own
+logic crosses the band. The next step is to anchor the register unit and
+each service arbiter in one place, and to bring the reply words to the
+register unit over the strips.
 
 8 Not checked
 =============
