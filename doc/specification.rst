@@ -396,7 +396,11 @@ Aspect ratios here are height to width.
 
 The slice estimate is about 2,800 um2 of cells and 4,448 um2 of macros.
 At 56% utilization the core is about 13,000 um2, near 81 um by 162 um
-(2:1). The four way macros stand in two columns whose pin edges face a
+(2:1). Measured on the placed and routed slice (runs S7 and R10), the
+tree and its slew and hold repair add 2.7 points of utilization to
+placement, so the outline proposed for freeze is 86.130 um by 172.260 um
+(2:1; core 83.970 um by 170.100 um), which measured 54.7% at placement
+and 57.4% routed (runs R11 and R13), both within 1.5 points of 56%. The four way macros stand in two columns whose pin edges face a
 shared channel in the south half, the descriptor macro stands on the east
 edge with pins facing west, and the count regfile sits beside the count
 logic. Inputs and outputs are on the north edge, with the clock pin at
@@ -416,8 +420,10 @@ Headers and completions enter on the west edge, results and events leave
 on the east edge and the register port, ``fabric_clk`` and
 ``fabric_rst_n`` are on the south edge. ``core_clk`` enters at the middle
 of the north edge, beside ``core_rst_n`` and the scan ports. The outline
-is near 295 um by 384 um (1.3:1), fixed at RTL freeze from the measured
-slice. Signals use M1 to M7, clock trunks M6 and M7, and power M8 and M9.
+follows from the measured slice: two slice heights, the 10 um channel,
+two 20 um strips and the core margins, on whole rows, give the height,
+and the 1.3:1 aspect the width. For the proposed slice it is 305.316 um
+by 396.900 um. Signals use M1 to M7, clock trunks M6 and M7, and power M8 and M9.
 
 7 Power grid
 ============

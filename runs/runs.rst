@@ -47,6 +47,9 @@ R7   tmu_slice   84.564 x 169.020   25,049  3,648.4   59.4%  -5.7    -36.1     +
 R8   tmu_slice   84.564 x 169.020   24,993  3,642.7   59.4%  -6.2    -39.2     +0.9     0         114      slice_grid.rst
 R9   tmu_slice   84.564 x 169.020   24,991  3,642.4   59.4%  +17.8   0         +0.9     0         0        slice_grid.rst
 R10  tmu_slice   84.564 x 169.020   25,294  3,666.2   59.5%  +15.0   0         +1.3     0         0        slice_grid.rst
+R11  tmu_slice   86.130 x 172.260  25,375  3,678.8   57.4%  +1.4    0         +3.8     0         0        slice_final_outline.rst
+R12  tmu_slice   86.130 x 172.260  --      --        --     --      --        --       not run   not run  slice_final_outline.rst
+R13  tmu_slice   86.130 x 172.260  25,472  3,690.1   57.4%  +5.6    0         +4.4     0         0        slice_final_outline.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
 T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst
@@ -70,6 +73,12 @@ T21  sacele_tmu  300.348 x 390.420  58,840  8,692.0   --     +2.9    0         -
 T22  sacele_tmu  300.348 x 390.420  61,555  8,974.2   --     +1.8    --        -17.4    >20,000   not run  top_channels.rst
 T23  sacele_tmu  300.348 x 390.420  61,555  8,974.2   --     +1.8    --        -17.4    7,823     not run  top_channels.rst
 T24  sacele_tmu  300.348 x 390.420  61,555  8,974.2   --     +1.8    --        -17.4    3,945     not run  top_channels.rst
+T25  sacele_tmu  300.348 x 390.420  60,638  8,845.4   --     -1.7    --        -12.7    27        not run  top_anchors.rst
+T26  sacele_tmu  300.348 x 390.420  60,623  8,888.6   --     -3.1    --        -14.4    122       not run  top_anchors.rst
+T27  sacele_tmu  300.348 x 390.420  57,915  8,613.1   --     -612.0  -23,731   -279.0   not run   not run  top_anchors.rst
+T28  sacele_tmu  300.348 x 390.420  59,772  8,783.2   --     -82.5   --        -18.7    not run   not run  top_anchors.rst
+T29  sacele_tmu  305.316 x 396.900  59,085  8,683.8   --     -58.0   --        -16.5    716       not run  top_anchors.rst
+T30  sacele_tmu  305.316 x 396.900  60,050  8,749.4   --     -17.2   --        -23.9    3         not run  top_anchors.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -128,6 +137,19 @@ slice, and T22 to T24 on the slice's own views of R7
 (``top_channels.rst``). T21 to T23 carry their figures after the tree and
 its repair; the overflow column of T22 to T24 is the number of congested
 edges in the global route's report, which stops at 20,000.
+
+R11 is the slice at the outline proposed for freeze, with a strap pair
+beside each macro's pin edge, from synthesis; its figures are those of
+its sign-off run (setup and hold) and of the routed targets script
+(utilization). R12 reran its tree with wide clock nets split and was
+stopped after the tree (insertion 244.5 to 282.7 ps); R13 split only the
+leaf-level nets and is the slice whose sign-off run ended in SIGNOFF
+PASS (setup and hold from that run), see ``slice_final_outline.rst``. T25 to T30 place the slice-side registers
+in the strips (``top_anchors.rst``), T29 and T30 at the outline that
+follows from R11's slice, on its views; they carry their figures after the
+tree and its repair, setup at the slow corner alone and hold under both
+derate sets, except T27, whose figures are those of its tree stage, and
+T28, whose setup is after the tree's repair at the slow corner.
 
 The runs before S1 on a stand-in netlist, the WAYS comparison and the power grid
 trials are described in their own records (``slice_first_synthesis.rst``,

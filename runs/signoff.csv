@@ -3,16 +3,16 @@ tmu_slice,bench_cycles,28634
 tmu_slice,bench_headers_per_kcycle,1000
 tmu_slice,bench_latency_cycles,15
 tmu_slice,bench_random_headers_per_kcycle,1000
-tmu_slice,cell_area_um2,3666.24
-tmu_slice,core_area_um2,13749.9
-tmu_slice,die_area_um2,14293
-tmu_slice,die_aspect,1.99872
+tmu_slice,cell_area_um2,3690.1
+tmu_slice,core_area_um2,14283.3
+tmu_slice,die_area_um2,14836.8
+tmu_slice,die_aspect,2
 tmu_slice,excepted_endpoints,0
 tmu_slice,exceptions,2
-tmu_slice,hold_slack_ns,0.005347
+tmu_slice,hold_slack_ns,0.004397
 tmu_slice,period_ns,0.96
-tmu_slice,power_mw,42.5515
-tmu_slice,setup_slack_ns,0.018398
+tmu_slice,power_mw,42.721
+tmu_slice,setup_slack_ns,0.005564
 tmu_slice,synth_cells,20350
 tmu_slice,timed_endpoints,18602
-tmu_slice,wire_length_um,151436
+tmu_slice,wire_length_um,153121

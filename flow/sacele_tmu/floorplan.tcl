@@ -10,16 +10,19 @@
 # Slices stand in a 2x2 array with 10 um channels. The north and south
 # strips carry the header bus and the result buses, the west strip the
 # input registers and dispatch, and the east strip the merge, tracker,
-# serializer and event queue. The height is the array, two 20 um strips and
-# the core margins, on whole rows, and the width follows from the 1.3:1
-# aspect, for the 84.564 x 169.02 um slice.
-set die_width   300.348
-set die_height  390.420
+# serializer and event queue. The height is the array of the
+# 86.130 x 172.260 um slice, two 20 um strips and the core margins,
+# rounded up to whole rows, and the width follows from the 1.3:1 aspect,
+# rounded up to whole sites. A slice whose array and strips do not fit
+# stops the floorplan.
+set die_width   305.316
+set die_height  396.900
 set channel     10.000
 set strip       20.000
 set west_strip  45.000
 set core_margin 1.080
 set row_height  0.270
+set site_width  0.054
 
 set db    [ord::get_db]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -66,7 +69,6 @@ if { [llength $slices] != 4 } { error "expected four slices, found $slices" }
 
 # Each corner is rounded down onto the site and row grid, so that no
 # channel grows past 10 um.
-set site_width 0.054
 set west_x  [expr {$core_x0 + $west_strip}]
 set east_x  [expr {$core_x0 + floor(($west_x + $slice_width + $channel - $core_x0) / $site_width) * $site_width}]
 set south_y [expr {$core_y0 + ($core_y1 - $core_y0 - 2 * $slice_height - $channel) / 2}]
@@ -112,7 +114,8 @@ foreach name $events {
 
 # Headers and completions enter on the west edge, results and events leave
 # on the east edge north of the tracker, and the register port is on the
-# south edge. core_clk and core_rst_n enter at the middle of the north edge
+# south edge, within 15 um of its middle, where its slave and crossing
+# stand. Free along the whole edge, its pins spread over 153 um. core_clk and core_rst_n enter at the middle of the north edge
 # with the scan and test pins around them.
 # A pin's location is its centre, so each stands half its length inside
 # the edge; centred on the edge, half of it lay outside the die (GRT-0036).
@@ -140,7 +143,8 @@ set_io_pin_constraint -region right:[expr {$tracker_top + 2.0}]-[expr {$tracker_
   -pin_names {evt_ready evt_data*}
 set_io_pin_constraint -region right:[expr {$tracker_top + 32.0}]-[expr {$core_y1 - 4.0}] \
   -pin_names {res_ready res_data*}
-set_io_pin_constraint -region bottom:* -pin_names {ahb_* fabric_clk fabric_rst_n}
+set_io_pin_constraint -region bottom:[expr {$die_width / 2 - 15.0}]-[expr {$die_width / 2 + 15.0}] \
+  -pin_names {ahb_* fabric_clk fabric_rst_n}
 set_io_pin_constraint -region top:* -pin_names {scan_en scan_in* scan_out*}
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 

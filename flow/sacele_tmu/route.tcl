@@ -22,8 +22,9 @@ set layer_adjustments {
 }
 
 # Iterations of the router's overflow removal, so that a route that cannot
-# converge ends with its congestion report instead of running on.
-set congestion_iterations 20
+# converge ends with its congestion report instead of running on. T30
+# ended its 20 iterations with 3 congested edges left.
+set congestion_iterations 50
 
 # Detailed routing starts only from a global route with no overflow and a
 # worst setup slack at the slow corner no worse than this (ps). The top

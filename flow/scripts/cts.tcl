@@ -501,6 +501,83 @@ if { [add_branch_buffers] > 0 } {
   }
 }
 
+# A tree buffer at the top of the ladder that drives many leaf buffers
+# spread wide still gives a slow edge once routed: a BUFx24 with 11 leaf
+# buffers over 30 x 44 um read 104.1 ps at their inputs after detailed
+# routing (run R11), against the 90 ps limit. The leaf buffers are split in
+# two halves along their longer spread, and the far half gets a copy of
+# the driver at its centre, hung on the driver's own input net. Only nets
+# whose loads are all leaf buffers are split: splitting every such driver,
+# the port buffer's and the first register level's too, raised the latest
+# insertion after the tree from 246.6 to 282.7 ps (run R12).
+proc split_wide_nets {max_loads max_span} {
+  global clock_buffer_ladder
+  set block [ord::get_db_block]
+  set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+  set top   [lindex $clock_buffer_ladder end]
+  set index 0
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] getName] ne $top || ![string match clkbuf* [$inst getName]] } { continue }
+    set output [$inst findITerm Y]
+    set input  [[$inst findITerm A] getNet]
+    if { [$output getNet] eq "NULL" || $input eq "NULL" } { continue }
+    set loads {}
+    set leaf_level 1
+    foreach iterm [[$output getNet] getITerms] {
+      if { ![$iterm isInputSignal] } { continue }
+      lappend loads [concat [pin_centre $iterm] [list $iterm]]
+      if { ![string match clkbuf_leaf_* [[$iterm getInst] getName]] } { set leaf_level 0 }
+    }
+    if { [llength $loads] < 2 || !$leaf_level } { continue }
+    set xs [lmap load $loads {lindex $load 0}]
+    set ys [lmap load $loads {lindex $load 1}]
+    set span_x [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set span_y [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if { [llength $loads] <= $max_loads && $span_x + $span_y <= $max_span } { continue }
+    lassign [pin_centre $output] driver_x driver_y
+    set axis [expr {$span_x >= $span_y ? 0 : 1}]
+    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    # The half further from the driver moves to the copy
+    set low  [lrange $loads 0 [expr {$half - 1}]]
+    set high [lrange $loads $half end]
+    set low_mean  [expr {[tcl::mathop::+ {*}[lmap load $low {lindex $load $axis}]] / double([llength $low])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap load $high {lindex $load $axis}]] / double([llength $high])}]
+    set far [expr {abs($high_mean - $driver_at) >= abs($low_mean - $driver_at) ? $high : $low}]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load $far {
+      set sum_x [expr {$sum_x + [lindex $load 0]}]
+      set sum_y [expr {$sum_y + [lindex $load 1]}]
+    }
+    set master [$inst getMaster]
+    set copy [odb::dbInst_create $block $master clkbuf_split_$index]
+    set net  [odb::dbNet_create $block clknet_split_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $net
+    $copy setLocation [expr {round($sum_x / [llength $far] - [$master getWidth] / 2)}] \
+      [expr {round($sum_y / [llength $far])}]
+    $copy setPlacementStatus PLACED
+    foreach load $far {
+      set iterm [lindex $load 2]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    puts [format "clkbuf_split_%d takes %d of the %d loads of %s (%.1f x %.1f um)" \
+      $index [llength $far] [llength $loads] [$inst getName] $span_x $span_y]
+    incr index
+  }
+  return $index
+}
+
+if { [split_wide_nets $split_max_loads $split_max_span] > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+  size_clock_buffers
+}
+
 # ----------------------------------------------------------------------------
 # Delay chains
 # ----------------------------------------------------------------------------

@@ -27,6 +27,38 @@ add_pdn_stripe -grid slice -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followp
 add_pdn_stripe -grid slice -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid slice -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid slice -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# A strap pair beside each macro's pin edge. The core's pair nearest a
+# macro edge is cut back where it passes within about half a micron of the
+# macro, so the rows between the last whole pair and the pin edge hung on
+# one strap 5.8 um away; the clock buffers at the descriptor macro's clock
+# pin there dropped 0.907% (run R10). A pair 1.2 um outside each pin edge
+# feeds the macro's clock buffers directly. A pair is left out where a core
+# pair already stands within 0.5 um of it. The pair keeps the core
+# pattern's offset on the M5 pitch.
+set dbu          [[ord::get_db_tech] getDbUnitsPerMicron]
+set core_x0      [expr {[[[ord::get_db_block] getCoreArea] xMin] / double($dbu)}]
+set strap_origin [expr {$core_x0 + 0.300}]
+set pair_width   [expr {0.12 + 0.072 + 0.12}]
+set edge_pairs   {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if { ![[$inst getMaster] isBlock] } { continue }
+  set box [$inst getBBox]
+  # The fakeram pins stand on the master's left edge, the east edge once
+  # mirrored about the y axis.
+  if { [$inst getOrient] in {MY R180} } {
+    set x [expr {[$box xMax] / double($dbu) + 1.2}]
+  } else {
+    set x [expr {[$box xMin] / double($dbu) - 1.2 - $pair_width}]
+  }
+  set x [expr {$strap_origin + round(($x - $strap_origin) / 0.048) * 0.048}]
+  set phase [expr {fmod($x - $strap_origin, 5.4)}]
+  if { $phase < $pair_width + 0.5 || $phase > 5.4 - $pair_width - 0.5 } { continue }
+  if { [lsearch -real $edge_pairs $x] >= 0 } { continue }
+  lappend edge_pairs $x
+  add_pdn_stripe -grid slice -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 \
+    -offset [expr {$x - $core_x0}] -number_of_straps 1
+}
+puts "pdn_slice.tcl: macro edge strap pairs at x = $edge_pairs"
 add_pdn_connect -grid slice -layers {M1 M2}
 add_pdn_connect -grid slice -layers {M2 M5}
 add_pdn_connect -grid slice -layers {M5 M6}

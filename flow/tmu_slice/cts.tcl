@@ -42,6 +42,12 @@ set sink_group_reach   10
 # fed by a copy of that driver placed beside it.
 set branch_reach       20
 
+# A tree buffer at the top of the ladder that drives only leaf buffers,
+# more of them than this or spread over more than this (um, width and
+# height together), shares them with a copy of itself.
+set split_max_loads    8
+set split_max_span     40
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------

@@ -8,12 +8,15 @@
 # ----------------------------------------------------------------------------
 
 # Fixed outline, 2:1 height to width, sized for 56% of the core in cells,
-# taps and macros at placement (3,187 um2 of cells, 68 of taps and 4,448 of
-# macros need 13,750 um2). Width is a whole number of sites and height a
-# whole number of rows. The core stands 1.08 um (four rows) inside the die,
-# so the outer rails and their vias lie within it.
-set die_width   84.564
-set die_height  169.020
+# taps and macros, within 1.5 points both at placement and on the routed
+# slice. At 84.564 x 169.020 um placement held 56.8% and the routed slice
+# 59.5% (run R10): the tree, slew and hold repair add 2.7 points. The
+# outline is 3.9% larger in area, for about 54.7% at placement and 57.3%
+# routed. Width is a whole number of sites and height a whole number of
+# rows. The core stands 1.08 um (four rows) inside the die, so the outer
+# rails and their vias lie within it.
+set die_width   86.130
+set die_height  172.260
 set core_margin 1.080
 set core_x0     $core_margin
 set core_y0     $core_margin
