@@ -79,6 +79,8 @@ T27  sacele_tmu  300.348 x 390.420  57,915  8,613.1   --     -612.0  -23,731   -
 T28  sacele_tmu  300.348 x 390.420  59,772  8,783.2   --     -82.5   --        -18.7    not run   not run  top_anchors.rst
 T29  sacele_tmu  305.316 x 396.900  59,085  8,683.8   --     -58.0   --        -16.5    716       not run  top_anchors.rst
 T30  sacele_tmu  305.316 x 396.900  60,050  8,749.4   --     -17.2   --        -23.9    3         not run  top_anchors.rst
+T31  sacele_tmu  305.316 x 396.900  59,467  8,693.6   --     -23.3   --        -15.6    0         not run  top_anchors.rst
+T32  sacele_tmu  305.316 x 396.900  59,591  8,706.1   --     -1.3    --        -14.9    0         not run  top_anchors.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -144,9 +146,9 @@ its sign-off run (setup and hold) and of the routed targets script
 (utilization). R12 reran its tree with wide clock nets split and was
 stopped after the tree (insertion 244.5 to 282.7 ps); R13 split only the
 leaf-level nets and is the slice whose sign-off run ended in SIGNOFF
-PASS (setup and hold from that run), see ``slice_final_outline.rst``. T25 to T30 place the slice-side registers
-in the strips (``top_anchors.rst``), T29 and T30 at the outline that
-follows from R11's slice, on its views; they carry their figures after the
+PASS (setup and hold from that run), see ``slice_final_outline.rst``. T25 to T32 place the slice-side registers
+in the strips (``top_anchors.rst``), T29 to T31 at the outline that
+follows from R11's slice, on its views, and T32 on R13's; they carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and
 T28, whose setup is after the tree's repair at the slow corner.

@@ -170,3 +170,38 @@ slice's pins in the south strip, was reached through a branch that
 zig-zagged from the die's middle to the vertical channel, the east strip
 and back (x = 192, 139, 230 and 196 um). The gate now stays with its
 arbiter, as in T25.
+
+6 Global route without overflow (T31, T32)
+==========================================
+
+T31 is T30 with the service registers' clock gate back in its arbiter
+and up to 50 overflow iterations, still on R11's views. Placement +0.9
+ps (54,041 cells); after the tree the latest register stood at 465.9 ps
+before the balance (T30: 584.6), insertion 425.3 to 461.0 ps after
+repair, setup -23.3 ps at the slow corner (-35.3 ps under both derate
+sets), hold -15.6 ps with 2,707 hold buffers. **Its global route ended
+with no overflow.**
+
+T32 is the flow of this record's commit on the views of R13, the slice
+that signs off: placement +2.6 ps (54,116 cells), after the tree's repair
+setup -1.3 ps at the slow corner (-11.2 ps under both sets), hold -14.9
+ps with 2,571 hold buffers, insertion 405.4 to 452.5 ps, clock slew 85.5
+ps at register pins. **Its global route also ended with no overflow.**
+
+On global route parasitics, before any repair, both read far worse than
+after the tree: T31 -309.9 ps of setup and -71.7 ps of hold under both
+derate sets, T32 -252.1 ps and -253.3 ps. T31's worst setup path is a
+result word of slice 3 whose global route took a detour (one repeater
+drives 85.6 fF, 506.5 ps), launched from a pin-side register whose clock
+arrives 135 ps after the receive queue's; its worst hold path is a scan
+hop from a picked reply register (clock at 269.9 ps, behind the pick
+gate) into an underflow register (394.8 ps). The tree's balance, judged
+on placement parasitics, leaves gated branches over 100 ps apart on
+global route parasitics. The hold repair that follows found 2,591
+(T31) and 2,175 (T32) endpoints and had not ended its first pass after
+more than 30 minutes; both runs were stopped there.
+
+The top's hold repair at global route and in the ECO stage is now off
+for this first pass, so that the top reaches detailed routing, GDS and a
+sign-off run with its hold misses standing; mending the tree's skew on
+routed parasitics comes first.

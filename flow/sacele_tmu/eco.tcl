@@ -93,7 +93,7 @@ if { $setup_before < 0 } {
   repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_options
 }
 set_derate_role both
-if { $hold_repair && $hold_before < 0 } {
+if { $hold_repair && $eco_hold_repair && $hold_before < 0 } {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin 0 -setup_margin 0
   set_dont_use [get_lib_cells $hold_cells]

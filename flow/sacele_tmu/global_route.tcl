@@ -96,7 +96,7 @@ estimate_parasitics -global_routing
 set_derate_role slow
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_repair_options
 set_derate_role both
-if { $hold_repair } {
+if { $hold_repair && $grt_hold_repair } {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use [get_lib_cells $hold_cells]

@@ -26,6 +26,15 @@ set layer_adjustments {
 # ended its 20 iterations with 3 congested edges left.
 set congestion_iterations 50
 
+# Hold repair after the tree only, in this first pass. On global route
+# parasitics T31 and T32 found 2,591 and 2,175 hold endpoints (at
+# worst -69.1 ps, scan hops from the pick registers' gated branch, 125 ps
+# early, into free registers), and the repair ran over 30 minutes without
+# ending its first pass. Both repairs stay off until the tree's skew on
+# routed parasitics is mended; the hold misses stand in the sign-off run.
+set grt_hold_repair 0
+set eco_hold_repair 0
+
 # Detailed routing starts only from a global route with no overflow and a
 # worst setup slack at the slow corner no worse than this (ps). The top
 # met setup after its tree (+1.8 ps in T22), so the floor is that of the
