@@ -81,6 +81,7 @@ T29  sacele_tmu  305.316 x 396.900  59,085  8,683.8   --     -58.0   --        -
 T30  sacele_tmu  305.316 x 396.900  60,050  8,749.4   --     -17.2   --        -23.9    3         not run  top_anchors.rst
 T31  sacele_tmu  305.316 x 396.900  59,467  8,693.6   --     -23.3   --        -15.6    0         not run  top_anchors.rst
 T32  sacele_tmu  305.316 x 396.900  59,591  8,706.1   --     -1.3    --        -14.9    0         not run  top_anchors.rst
+T33  sacele_tmu  305.316 x 396.900  60,808  8,865.8   --     -24.7   -232.6    -40.9    0         1        top_anchors.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -148,7 +149,8 @@ stopped after the tree (insertion 244.5 to 282.7 ps); R13 split only the
 leaf-level nets and is the slice whose sign-off run ended in SIGNOFF
 PASS (setup and hold from that run), see ``slice_final_outline.rst``. T25 to T32 place the slice-side registers
 in the strips (``top_anchors.rst``), T29 to T31 at the outline that
-follows from R11's slice, on its views, and T32 on R13's; they carry their figures after the
+follows from R11's slice, on its views, and T32 and T33 on R13's; T33
+is the top's first detailed route, with extracted parasitics; they carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and
 T28, whose setup is after the tree's repair at the slow corner.

@@ -205,3 +205,38 @@ The top's hold repair at global route and in the ECO stage is now off
 for this first pass, so that the top reaches detailed routing, GDS and a
 sign-off run with its hold misses standing; mending the tree's skew on
 routed parasitics comes first.
+
+7 The top routed in detail (T33)
+================================
+
+T33 took T32's tree database (R13's views) through the flow of commit
+d54670d: global route with up to 50 overflow iterations and no hold
+repair, then detailed routing on 12 threads.
+
+Global route ended with no overflow. After slew repair and the repair of
+the worst setup endpoint on global route parasitics, the gate read setup
+-21.8 ps at the slow corner (floor -25 ps) and hold -60.3 ps under both
+derate sets (-57.1 ps at the slow corner's), with 236 slew, capacitance
+and fanout misses; detailed routing started.
+
+Detailed routing took 54 minutes (8 h 15 min of processor time, 28.4 GB
+at its peak). The first pass left 25,059 violations (5,379 end-of-line
+keep-outs and 2,259 shorts on M2 lead), the optimization iterations
+brought them to 26 after the sixth and to one at the end: a metal
+spacing on M4 at an event memory's pin (``u_event_queue.u_low.u_macro``,
+net ``u_event_queue.read_high[0]``). Antenna check: none (the technology
+has no antenna rules). Total wire 1,030,916 um.
+
+On extracted parasitics (the stage's own reports)::
+
+    setup  -24.7 ps at the slow corner (TNS -232.6 ps), -34.5 ps under
+           both derate sets; worst: slice 1's result words, from
+           u_merge.g_receive[1].pin_store to its receive queue
+    hold   -40.9 ps under both derate sets (TNS -11,310 ps)
+    clock  insertion 414.6 to 502.8 ps (slow, derated), spread 88.2 ps,
+           79.5 ps of slew at register clock pins
+    slew, capacitance and fanout: 1,396 misses
+
+The ECO stage followed in the same make call; its result, the final
+database, the GDS and the top's sign-off run were not reached before
+this record was written, so the top still has no sign-off report.
