@@ -88,14 +88,24 @@ foreach inst [get_cells -quiet {clkbuf* delaybuf*}] {
 }
 puts "clock buffers sized up: $resized"
 
+# Setup is repaired at every violating endpoint by sizing up and by
+# swapping buffers and inverters to the clock tree's faster flavour, which
+# keeps each cell's footprint and pins.
 set_derate_role slow
 if { $setup_before < 0 } {
-  repair_timing -setup -setup_margin 0 -skip_pin_swap {*}$setup_repair_options
+  unset_dont_use [get_lib_cells $eco_fast_cells]
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7*}]
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap {*}$eco_setup_repair_options
+  set_dont_use [get_lib_cells $eco_fast_cells]
 }
-set_derate_role both
-if { $hold_repair && $eco_hold_repair && $hold_before < 0 } {
+# Hold is repaired under the fast corner's derates alone, as sign-off reads
+# it, on the routed parasitics of the stage before. New nets are short and
+# lie beside their pins.
+set_derate_role fast
+set hold_fast [expr {[sta::worst_slack_cmd min] * 1e12}]
+if { $hold_repair && $eco_hold_repair && $hold_fast < $eco_hold_margin } {
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin 0 -setup_margin 0
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin 0
   set_dont_use [get_lib_cells $hold_cells]
 }
 

@@ -26,14 +26,33 @@ set layer_adjustments {
 # ended its 20 iterations with 3 congested edges left.
 set congestion_iterations 50
 
-# Hold repair after the tree only, in this first pass. On global route
-# parasitics T31 and T32 found 2,591 and 2,175 hold endpoints (at
-# worst -69.1 ps, scan hops from the pick registers' gated branch, 125 ps
-# early, into free registers), and the repair ran over 30 minutes without
-# ending its first pass. Both repairs stay off until the tree's skew on
-# routed parasitics is mended; the hold misses stand in the sign-off run.
+# Hold is repaired after the tree and again in the ECO stage, on the
+# routed parasitics. At global route T31 and T32 found 2,591 and 2,175
+# hold endpoints (at worst -69.1 ps, scan hops from the pick registers'
+# gated branch, 125 ps early, into free registers), and the repair, whose
+# every edit there is routed again globally, ran over 30 minutes without
+# ending its first pass, so it stays off at global route. On T33's routed
+# parasitics (hold -40.9 ps under both derate sets, 1,725 endpoints below
+# zero) the same repair under the fast corner's derates ended in two
+# minutes with 613 buffers and no endpoint below zero.
 set grt_hold_repair 0
-set eco_hold_repair 0
+set eco_hold_repair 1
+
+# Setup repair in the ECO stage. After the tree only the worst endpoint
+# is worked (cts.tcl); on T33's routed database that left setup at -24.7
+# ps with 21 endpoints below zero, all on long repeated wires from the
+# merge's pin-side registers and the completion port. Sizing up with the
+# clock tree's SLVT buffers and inverters allowed ended at +0.4 ps there in
+# under a minute, with 25 cells changed (4 of them to SLVT).
+set eco_setup_repair_options {-sequence sizeup,vt_swap}
+set eco_fast_cells {BUFx*_ASAP7_75t_SL INVx*_ASAP7_75t_SL}
+
+# Setup margin of the ECO stage's repair (ps), for its new wires
+set eco_setup_margin 5
+
+# Hold margin of the ECO stage's repair (ps), for the wires of its new
+# buffers, which are estimated until the stage is extracted
+set eco_hold_margin 5
 
 # Detailed routing starts only from a global route with no overflow and a
 # worst setup slack at the slow corner no worse than this (ps). The top
