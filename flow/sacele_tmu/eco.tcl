@@ -88,6 +88,53 @@ foreach inst [get_cells -quiet {clkbuf* delaybuf*}] {
 }
 puts "clock buffers sized up: $resized"
 
+# Clock pins of registers and clock gates still above the slew target on
+# the routed parasitics: a delay cell that drives one is swapped for a
+# buffer of about its delay, and the pins that a clock buffer drives from
+# afar get a buffer of their own beside them.
+set_derate_role slow
+sta::worst_slack_cmd max
+set slow_clock_pins [dict create]
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+  set slew [get_property $pin slew_max]
+  if { $slew eq "" || $slew <= $clock_slew_target } { continue }
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+  if { [llength $driver] != 1 } { continue }
+  dict lappend slow_clock_pins [get_full_name [get_cells -of_objects $driver]] $pin
+}
+proc eco_pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set swapped 0
+set added 0
+unset_dont_use [get_lib_cells $leaf_buffer]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+dict for {driver pins} $slow_clock_pins {
+  set master [get_property [get_cells $driver] ref_name]
+  if { [string match HB* $master] } {
+    replace_cell [get_cells $driver] $eco_delay_swap
+    incr swapped
+    continue
+  }
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    lassign [eco_pin_centre [lindex [sta::sta_to_db_pin $pin] 0]] pin_x pin_y
+    set x [expr {$x + $pin_x}]
+    set y [expr {$y + $pin_y}]
+  }
+  set location [list [expr {$x / [llength $pins] / $dbu}] [expr {$y / [llength $pins] / $dbu}]]
+  insert_buffer -load_pins $pins -buffer_cell $leaf_buffer -location $location \
+    -buffer_name clkecobuf_${added}_ -net_name clkeconet_${added}_
+  incr added
+}
+set_dont_use [get_lib_cells $leaf_buffer]
+foreach net [$block getNets] {
+  if { [string match clkeconet_* [$net getName]] } { $net setSigType CLOCK }
+}
+puts "clock pins above $clock_slew_target ps: [llength [concat {*}[dict values $slow_clock_pins]]], delay cells swapped: $swapped, buffers added: $added"
+
 # Setup is repaired at every violating endpoint by sizing up and by
 # swapping buffers and inverters to the clock tree's faster flavour, which
 # keeps each cell's footprint and pins.
@@ -183,12 +230,26 @@ puts "trunk nets given trunk-layer guides: [dict size $trunk_guides]"
 # did not touch. That instance's nets lose their wires too, and the route
 # runs once more.
 if { [llength $touched] > 0 || [dict size $trunk_guides] > 0 } {
-  if { [catch { detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1 } message] } {
+  for {set attempt 1} {1} {incr attempt} {
+    if { ![catch { detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1 } message] } { break }
     puts "detailed route stopped: $message"
+    if { $attempt == 3 } { flow_fail "detailed route after the ECO: $message" }
     set blocked [regexp -all -inline {[^ ]+/[^ ]+} $message]
+    # The router's error names the pin only in the log, not in the Tcl
+    # result, so the stage's log is read for it (T34 stopped here in its
+    # second optimization iteration on a scan enable pin).
+    set stage_log $build_dir/logs/5_3_eco.log
+    if { [llength $blocked] == 0 && [file exists $stage_log] } {
+      flush stdout
+      foreach {- pin_name} [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} \
+                             [exec cat $stage_log]] {
+        lappend blocked $pin_name
+      }
+    }
     set rerouted 0
-    foreach pin_name $blocked {
+    foreach pin_name [lsort -unique $blocked] {
       set inst [$block findInst [file dirname $pin_name]]
+      if { $inst eq "NULL" } { set inst [$block findInst [string map {\\ ""} [file dirname $pin_name]]] }
       if { $inst eq "NULL" } { continue }
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -199,7 +260,6 @@ if { [llength $touched] > 0 || [dict size $trunk_guides] > 0 } {
     }
     if { $rerouted == 0 } { flow_fail "detailed route after the ECO: $message" }
     puts "wires removed from $rerouted nets at the blocked pins, routing again"
-    detailed_route -output_drc $reports_dir/5_3_eco_drc.rpt -verbose 1
   }
 } else {
   puts "no net touched, detailed route not run"

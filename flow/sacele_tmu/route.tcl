@@ -38,6 +38,12 @@ set congestion_iterations 50
 set grt_hold_repair 0
 set eco_hold_repair 1
 
+# A balance delay cell that drives a clock pin above the slew target in
+# the ECO stage is swapped for this buffer. On T33's routed parasitics two
+# clock gates read 43 ps behind an HB1xp67, whose delay at the slow corner
+# (about 50 ps) this buffer's (about 35 ps) comes nearest to.
+set eco_delay_swap BUFx2_ASAP7_75t_L
+
 # Setup repair in the ECO stage. After the tree only the worst endpoint
 # is worked (cts.tcl); on T33's routed database that left setup at -24.7
 # ps with 21 endpoints below zero, all on long repeated wires from the
