@@ -52,7 +52,44 @@ the copies of the slice's views, which the first call made only after it
 had hashed them, so the next call found a new hash. Commit 3a2699d makes
 the copies while make reads its files.
 
-3 Not checked
+3 Commit 4c47f51
+================
+
+A clean clone of commit 4c47f51 ran ``make signoff`` on eight threads
+(``FLOW_THREADS=8 SIGNOFF_JOBS=6``), with an empty build folder and HOME,
+from 21:39. Times below are minutes from the start.
+
+====================  =====  ==============================================
+Step                  Min    Result
+====================  =====  ==============================================
+slice to GDS          41     R13's figures
+slice views           42     one session a corner
+slice sign-off run    52     SIGNOFF PASS (28 passed), setup +5.6 ps, hold
+                             +4.4 ps, as R13
+top placement         68
+top tree              75
+top tree repair       84     as T32: setup -11.2 ps, hold -14.9 ps under
+                             both derate sets, spread 47.1 ps
+top global route      117    setup -32.6 ps, hold -136.2 ps, clock arrival
+                             spread 164.3 ps (T33: 78.2 ps)
+top detailed route    202    1 router marker; extracted: setup -97.0 ps
+                             (slow), hold -122.2 ps, spread 185.2 ps
+top ECO stage         RESULT_ECO
+====================  =====  ==============================================
+
+The top's tree database equals T32's, whose global route in T33 (twelve
+threads) gave a clock arrival spread of 78.2 ps. This run's global route
+(eight threads) gave 164.3 ps: one level net of the tree
+(``clknet_3_0_0_core_clk``, a BUFx24 at 142.5, 59 um driving two loads
+about 70 um apart) was routed with 345 um of wire (6 um on M4, 84 on M5, 109 on
+M6, 152 on M7; T33 routed it with 186 um), and after detailed routing
+its far load, a balance delay cell, reads 431 ps of slew and 143 ps of
+wire delay. Its branch, slice 3's pin-side registers in the merge, is
+the latest in the tree (643.9 ps at the slow corner with derates). The
+tree's level nets are not buffered again after global routing, so one
+detour of a level net moves a whole branch.
+
+4 Not checked
 =============
 
 No clean-checkout run has been made of the later commits, whose slice

@@ -93,6 +93,26 @@ scheme = "synchroniser"
 from   = ["core_ready"]
 reason = "core ready level, which gives CORE_READY and sets CORE_RESET_SEEN in the fabric domain"
 
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_slice*.scan_in"]
+modes  = ["func"]
+reason = "functional mode holds scan_en low, so each slice's scan muxes take their data inputs and the scan data into its chains is not captured; the scan ports' setup is false in this mode (the south slices' chains cross the die), and shift mode times them on their clocks"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["res_data[95]"]
+reason = "status bit 3 of a result is set by no status code (codes 0 to 6), so the result carries it low (port interface, result status)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "an access is taken on HTRANS[1] alone, so NONSEQ and SEQ are alike and BUSY is answered as IDLE (port interface, register port protocol)"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
