@@ -29,23 +29,23 @@ and ended::
     signoff failed: signoff-top slice-trunk top-trunk check-routed-slice
                     check-routed-top flat-timing
 
-=================  ==================================================
-Step               Result
-=================  ==================================================
-signoff-slice      slice GDS after 53 minutes, sign-off run ended
-                   after 68: OPEN (IR drop 0.910%, setup -1.3 ps on
-                   5 endpoints after that commit's ECO edits, record)
-signoff-top        failed: global route overflow, with the slice's M6
-                   covered whole (as in T22)
-xcheck             PASS at both levels
-scan-sim-slice     PASS, 4 chains, 1,224 cycles
-scan-sim-top       PASS, 20 chains of the placed top, 3,306 cycles
-slice-trunk        TRUNK-FAIL 93.68 um of trunk wire below M5
-top-trunk          failed: no final top database (ORD-0007)
-check-routed-slice utilization 59.3% against 56% (other targets pass)
-check-routed-top   failed: cannot read the top's final database
-flat-timing        failed in all four sessions: no routed top
-=================  ==================================================
+==================  ==================================================
+Step                Result
+==================  ==================================================
+signoff-slice       slice GDS after 53 minutes, sign-off run ended
+                    after 68: OPEN (IR drop 0.910%, setup -1.3 ps on
+                    5 endpoints after that commit's ECO edits, record)
+signoff-top         failed: global route overflow, with the slice's M6
+                    covered whole (as in T22)
+xcheck              PASS at both levels
+scan-sim-slice      PASS, 4 chains, 1,224 cycles
+scan-sim-top        PASS, 20 chains of the placed top, 3,306 cycles
+slice-trunk         TRUNK-FAIL 93.68 um of trunk wire below M5
+top-trunk           failed: no final top database (ORD-0007)
+check-routed-slice  utilization 59.3% against 56% (other targets pass)
+check-routed-top    failed: cannot read the top's final database
+flat-timing         failed in all four sessions: no routed top
+==================  ==================================================
 
 The scan shift step placed the top a second time. The top's stamps hashed
 the copies of the slice's views, which the first call made only after it
@@ -72,10 +72,24 @@ top tree repair       84     as T32: setup -11.2 ps, hold -14.9 ps under
                              both derate sets, spread 47.1 ps
 top global route      117    setup -32.6 ps, hold -136.2 ps, clock arrival
                              spread 164.3 ps (T33: 78.2 ps)
-top detailed route    202    1 router marker; extracted: setup -97.0 ps
+top detailed route    201    1 router marker; extracted: setup -97.0 ps
                              (slow), hold -122.2 ps, spread 185.2 ps
-top ECO stage         RESULT_ECO
+top ECO stage         --     stopped at 265 minutes: its repairs took 4
+                             minutes (693 buffers, 26 cells resized, 1,357
+                             nets touched), and its incremental global
+                             route then ran 60 minutes on one thread
+                             without ending
+xcheck                --     PASS at both levels, in the seconds between
+                             the stop of the top's steps and the stop of
+                             the run
 ====================  =====  ==============================================
+
+The run was stopped by hand at 265 minutes, because the top's ECO stage
+could not reach its GDS, nor the top's sign-off run its end, before this
+session's results had to be written; the top's sign-off run was made on
+T33's database instead (``top_signoff.rst``). So ``make signoff`` has
+still not been seen to end on any commit, and the scan shift, trunk,
+routed target and flat timing steps did not run in it.
 
 The top's tree database equals T32's, whose global route in T33 (twelve
 threads) gave a clock arrival spread of 78.2 ps. This run's global route

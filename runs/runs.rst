@@ -47,9 +47,9 @@ R7   tmu_slice   84.564 x 169.020   25,049  3,648.4   59.4%  -5.7    -36.1     +
 R8   tmu_slice   84.564 x 169.020   24,993  3,642.7   59.4%  -6.2    -39.2     +0.9     0         114      slice_grid.rst
 R9   tmu_slice   84.564 x 169.020   24,991  3,642.4   59.4%  +17.8   0         +0.9     0         0        slice_grid.rst
 R10  tmu_slice   84.564 x 169.020   25,294  3,666.2   59.5%  +15.0   0         +1.3     0         0        slice_grid.rst
-R11  tmu_slice   86.130 x 172.260  25,375  3,678.8   57.4%  +1.4    0         +3.8     0         0        slice_final_outline.rst
-R12  tmu_slice   86.130 x 172.260  --      --        --     --      --        --       not run   not run  slice_final_outline.rst
-R13  tmu_slice   86.130 x 172.260  25,472  3,690.1   57.4%  +5.6    0         +4.4     0         0        slice_final_outline.rst
+R11  tmu_slice   86.130 x 172.260   25,375  3,678.8   57.4%  +1.4    0         +3.8     0         0        slice_final_outline.rst
+R12  tmu_slice   86.130 x 172.260   --      --        --     --      --        --       not run   not run  slice_final_outline.rst
+R13  tmu_slice   86.130 x 172.260   25,472  3,690.1   57.4%  +5.6    0         +4.4     0         0        slice_final_outline.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
 T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst
@@ -82,6 +82,9 @@ T30  sacele_tmu  305.316 x 396.900  60,050  8,749.4   --     -17.2   --        -
 T31  sacele_tmu  305.316 x 396.900  59,467  8,693.6   --     -23.3   --        -15.6    0         not run  top_anchors.rst
 T32  sacele_tmu  305.316 x 396.900  59,591  8,706.1   --     -1.3    --        -14.9    0         not run  top_anchors.rst
 T33  sacele_tmu  305.316 x 396.900  60,808  8,865.8   --     -24.7   -232.6    -40.9    0         1        top_anchors.rst
+T34  sacele_tmu  305.316 x 396.900  --      --        --     --      --        --       --        stopped  top_signoff.rst
+T35  sacele_tmu  305.316 x 396.900  60,726  8,861.7   --     -97.0   -1,091.5  -122.2   0         1        release.rst
+T36  sacele_tmu  305.316 x 396.900  60,808  8,865.8   --     -24.7   -132.6    -29.3    0         1        top_signoff.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -150,7 +153,12 @@ leaf-level nets and is the slice whose sign-off run ended in SIGNOFF
 PASS (setup and hold from that run), see ``slice_final_outline.rst``. T25 to T32 place the slice-side registers
 in the strips (``top_anchors.rst``), T29 to T31 at the outline that
 follows from R11's slice, on its views, and T32 and T33 on R13's; T33
-is the top's first detailed route, with extracted parasitics; they carry their figures after the
+is the top's first detailed route, with extracted parasitics; T34 is the ECO stage of commit
+fa01c15 on T33's database, stopped in its detailed route; T36 is T33's database taken to GDS
+without an ECO, whose setup and hold are those of its sign-off run (setup TNS over its 9
+endpoints, hold at the fast corner); T35 is the top of the release run of commit 4c47f51 (eight
+threads) at the end of its detailed route, setup at the slow corner and hold under both derate
+sets. The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and
 T28, whose setup is after the tree's repair at the slow corner.
