@@ -25,7 +25,7 @@ source $::env(PROJECT_ROOT)/flow/$::env(LEVEL)/report_clocks.tcl
 
 # Setup is repaired under the slow corner's derates alone, and hold under
 # the fast corner's alone, as sign-off reads each of them.
-repair_design -max_wire_length $max_wire_length
+repair_design_free -max_wire_length $max_wire_length
 set_derate_role slow
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_repair_options
 set_derate_role fast
@@ -34,7 +34,7 @@ if { $hold_repair } {
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0
   set_dont_use [get_lib_cells $hold_cells]
 }
-repair_design -max_wire_length $max_wire_length
+repair_design_free -max_wire_length $max_wire_length
 
 detailed_placement
 optimize_mirroring

@@ -68,7 +68,7 @@ global_route -start_incremental
 
 # Slew, capacitance and fanout on data nets, then clock buffers whose loads
 # see more than the clock slew target on routed parasitics
-repair_design -max_wire_length $max_wire_length
+repair_design_free -max_wire_length $max_wire_length
 
 set resized 0
 foreach inst [get_cells -quiet {clkbuf* delaybuf*}] {

@@ -87,7 +87,7 @@ if { $overflow > 0 } {
 estimate_parasitics -global_routing
 report_stage 5_0_grt
 
-repair_design -max_wire_length $max_wire_length
+repair_design_free -max_wire_length $max_wire_length
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

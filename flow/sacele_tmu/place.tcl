@@ -267,5 +267,9 @@ anchor_registers $pin_side_anchors
 # Chains as {clock {chain ...}}; the slices carry chains 0 to 15 themselves.
 set scan_chains {core_clk {16 17 18} fabric_clk {19}}
 
+# Strip height (um) within which a chain takes one clock gate's registers
+# before the next (scan_stitch.tcl)
+set scan_gate_bin 15
+
 # First register of a two-register synchronizer
 set sync_first_stage {(sync|reset)[^.]*\.stage1}

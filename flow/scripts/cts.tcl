@@ -681,7 +681,7 @@ report_stage 4_0_tree
 # with both sets applied, which reads the fast corner a few picoseconds
 # pessimistic and keeps the setup check of the slow corner whole.
 set_flow_dont_use
-repair_design -max_wire_length $max_wire_length
+repair_design_free -max_wire_length $max_wire_length
 set_derate_role slow
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 # Delay cells, barred elsewhere, serve the hold repair. Its many short scan
@@ -690,7 +690,7 @@ set_derate_role both
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 set_dont_use [get_lib_cells $hold_cells]
-repair_design -max_wire_length $max_wire_length
+repair_design_free -max_wire_length $max_wire_length
 
 detailed_placement
 optimize_mirroring

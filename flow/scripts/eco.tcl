@@ -72,7 +72,7 @@ global_route -start_incremental
 # every edit costs a reroute.
 if { ![info exists eco_repair_design] } { set eco_repair_design 1 }
 if { $eco_repair_design } {
-  repair_design -max_wire_length $max_wire_length
+  repair_design_free -max_wire_length $max_wire_length
 }
 
 set resized 0

@@ -73,7 +73,7 @@ report_stage 5_0_grt
 # stage of a level that meets timing makes no edit, and extracted wires
 # are slower than global-route estimates.
 if { ![info exists grt_slew_margin] } { set grt_slew_margin 0 }
-repair_design -max_wire_length $max_wire_length -slew_margin $grt_slew_margin
+repair_design_free -max_wire_length $max_wire_length -slew_margin $grt_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental

@@ -40,6 +40,30 @@ proc clock_root {iterm} {
 # Flops of one domain are cut into equal bands from west to east, one per
 # chain. Each band runs south along its west half and back north along its
 # east half, so that both ends of a chain are near the north edge.
+#
+# With a gate bin (scan_gate_bin, um, set by the level), each half is cut
+# into strips of that height, and within a strip the chain takes the
+# registers of one clock net (a clock gate's, or the free clock's) before
+# the next. A hop between registers of different gates crosses branches of
+# the tree whose latencies differ, and such hops were most of the top's
+# hold misses after routing (T33: 418 of 638 endpoints at the fast corner
+# were scan inputs); within a strip the wire stays short. Lists are sorted
+# one key after another, since Tcl's sort is stable.
+proc order_half {half direction} {
+  global scan_gate_bin
+  set rows [lsort -real -$direction -index 2 $half]
+  if { ![info exists scan_gate_bin] || $scan_gate_bin <= 0 } { return $rows }
+  set keyed {}
+  foreach row $rows {
+    lappend keyed [list [expr {int(floor([lindex $row 2] / $scan_gate_bin))}] [lindex $row 3] $row]
+  }
+  set keyed [lsort -index 1 $keyed]
+  set keyed [lsort -integer -$direction -index 0 $keyed]
+  set ordered {}
+  foreach item $keyed { lappend ordered [lindex $item 2] }
+  return $ordered
+}
+
 proc order_chains {flops count} {
   set by_x [lsort -real -index 1 $flops]
   set total [llength $by_x]
@@ -49,8 +73,8 @@ proc order_chains {flops count} {
     set last  [expr {($total * ($c + 1)) / $count - 1}]
     set band  [lrange $by_x $first $last]
     set middle [expr {[llength $band] / 2}]
-    set down [lsort -real -decreasing -index 2 [lrange $band 0 [expr {$middle - 1}]]]
-    set up   [lsort -real -increasing -index 2 [lrange $band $middle end]]
+    set down [order_half [lrange $band 0 [expr {$middle - 1}]] decreasing]
+    set up   [order_half [lrange $band $middle end] increasing]
     lappend chains [concat $down $up]
   }
   return $chains
@@ -109,7 +133,9 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
   set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
-  dict lappend domains $root [list $inst $x $y]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set group [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+  dict lappend domains $root [list $inst $x $y $group]
 }
 dict for {root flops} $domains {
   puts "scan domain [expr {$root eq {} ? {unknown} : $root}]: [llength $flops] flops"
@@ -156,15 +182,32 @@ foreach {clock chain_ids} $scan_chains {
     $scan_out disconnect
     if { $old ne "NULL" } { remove_dead_driver $old }
     $scan_out connect $previous
-    lappend summary [list $id $clock [llength $insts] [[lindex $insts 0] getName] [[lindex $insts end] getName]]
+    # Hops between registers of different clock nets, and the hops' length
+    set crossings 0
+    set hop_length 0.0
+    set before ""
+    foreach inst $insts {
+      set box [$inst getBBox]
+      set here [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+        [[[$inst findITerm CLK] getNet] getName]]
+      if { $before ne "" } {
+        if { [lindex $here 2] ne [lindex $before 2] } { incr crossings }
+        set hop_length [expr {$hop_length + abs([lindex $here 0] - [lindex $before 0])
+                              + abs([lindex $here 1] - [lindex $before 1])}]
+      }
+      set before $here
+    }
+    lappend summary [list $id $clock [llength $insts] $crossings $hop_length \
+      [[lindex $insts 0] getName] [[lindex $insts end] getName]]
   }
 }
 
 set report [open $reports_dir/scan_chains.txt w]
-puts $report [format "%-6s %-11s %6s  %s" chain clock flops "first / last"]
+puts $report [format "%-6s %-11s %6s %9s %9s  %s" chain clock flops crossings "length" "first / last"]
 foreach row $summary {
-  lassign $row id clock count first last
-  puts $report [format "%-6s %-11s %6d  %s / %s" $id $clock $count $first $last]
-  puts [format "scan chain %2d on %-10s %5d flops" $id $clock $count]
+  lassign $row id clock count crossings hop_length first last
+  puts $report [format "%-6s %-11s %6d %9d %9.1f  %s / %s" $id $clock $count $crossings $hop_length $first $last]
+  puts [format "scan chain %2d on %-10s %5d flops, %d clock net crossings, %.1f um" \
+    $id $clock $count $crossings $hop_length]
 }
 close $report

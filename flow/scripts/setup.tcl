@@ -79,6 +79,19 @@ proc read_constraints {} {
   }
 }
 
+# repair_design leaves a net under case analysis alone. The functional
+# constraints hold the scan enable and the test mode, yet both switch in
+# test and reach every scan register, clock gate and reset bypass, and
+# sign-off's electrical check reads their slew in every mode (T36: the test
+# mode's nets up to 627.7 ps at the slow corner). Their case is lifted for
+# the repair, and the constraints are read again after it.
+proc repair_design_free {args} {
+  set held [get_ports -quiet {scan_en test_mode}]
+  if { [llength $held] > 0 } { unset_case_analysis $held }
+  repair_design {*}$args
+  if { [llength $held] > 0 } { read_constraints }
+}
+
 proc set_wire_models {} {
   global platform_dir
   source $platform_dir/setRC.tcl

@@ -1,0 +1,124 @@
+..
+   ===========================================================================
+   top_test_nets.rst
+   Top run T37: test nets and ties in the electrical repair, scan chains
+   ordered by clock gate, placement to global route
+   ===========================================================================
+
+====================================================================
+Top: test nets, ties and scan order, placement to global route (T37)
+====================================================================
+
+1 What the sign-off run of T36 showed
+=====================================
+
+Of the 1,396 pins over the slew limit at the slow corner in T36's
+sign-off run (``top_signoff.rst``), the worst were not on timing paths:
+
+- the test mode's nets, from the ``test_mode`` port through an INVx1 and a
+  BUFx2 to the reset bypass gates of the eight core reset regions, 10
+  loads over 89 x 370 um: 627.7 ps at ``_33742_/A1``, 387.3 ps at the
+  inverter's input, 283.8 ps at the port itself;
+- the one TIELO cell that synthesis gave the whole top, whose net reached
+  ten pins over 132 x 331 um (the high event memory's unused write data
+  bits and the buffer of the constant result status bit): 583.1 ps at
+  that buffer, 514.4 ps at the memory's ``wd_in`` pins;
+- the scan enable's fan-out to the clock gates' SE pins, 120 to 172 ps.
+
+A session on T33's routed database and SPEF (the sign-off parasitics of
+T36) ran ``repair_design`` twice. With the functional constraints as they
+are (scan enable and test mode held at 0 by case analysis) it inserted
+641 buffers and left ``_33742_/A1`` at 627.7 ps: the repair passes over a
+net under case analysis. With the case of ``scan_en`` and ``test_mode``
+lifted it inserted 700 buffers and took ``_33742_/A1`` to 11.6 ps and the
+inverter's input to 11.9 ps. The tie net stayed at 583.1 ps in both: a
+tie's net is constant too.
+
+The fast corner's hold misses of T33 were, for 418 of 638 endpoints, scan
+inputs (``top_signoff.rst``, section 2). The chains were stitched by
+place alone: in T33's globally placed database 4,076 of the 9,532 hops
+between scan registers join registers on different clock nets (a clock
+gate's branch and another, or a gate's branch and the free tree), whose
+latencies differ by tens of picoseconds once routed.
+
+2 Changes (both levels unless named)
+====================================
+
+- ``repair_design_free`` (``flow/scripts/setup.tcl``) lifts the case
+  analysis of ``scan_en`` and ``test_mode`` for each ``repair_design``
+  call and reads the constraints again after it: placement, the tree's
+  repair, global route and the ECO stage, at both levels. At placement
+  ``buffer_ports`` runs with the case lifted too, so both ports get an
+  input buffer.
+- ``repair_tie_fanout`` for TIELO and TIEHI at placement
+  (``flow/scripts/place.tcl``), before the electrical repair: each load
+  gets a tie cell beside it. Run at the floorplan first, the new ties of
+  the event memory's pins stood inside the macro, off the grid, and the
+  power grid check failed on them; after global placement they are
+  legalised into rows.
+- Scan chains ordered by clock gate, top only (``scan_gate_bin`` 15 um in
+  the top's ``place.tcl``, read by ``flow/scripts/scan_stitch.tcl``):
+  each half of a chain's band is cut into strips 15 um high, and within a
+  strip the chain takes the registers of one clock net before the next.
+  The slice keeps its order (no ``scan_gate_bin``), and the stitch report
+  now gives each chain's clock net crossings and hop length.
+
+3 Run T37
+=========
+
+The top flow of this change, from the floorplan through global route, on
+three threads, from T33's synthesis and R13's slice views (the inputs of
+T33). It was not routed in detail in this session: the release run's
+detailed route took the memory that a second one needs.
+
+Scan (stitch report, ``3_1_gpl``):
+
+=====================  ===============  ===============
+Hops between scan      T33              T37
+registers (9,532)
+=====================  ===============  ===============
+on different clock     4,076            885
+nets
+hop length             78,342 um        64,378 um
+=====================  ===============  ===============
+
+Stages (summaries of ``4_1_cts`` and ``5_1_grt``; setup at the slow
+corner, hold under both derate sets, as in the run table):
+
+=====================================  ============  ============
+Figure                                 T33           T37
+=====================================  ============  ============
+cells after the tree's repair          59,591        56,319
+hold buffers after the tree's repair   2,571 (3.0%)  1,357 (1.6%)
+hold TNS after the tree's repair       -4,956.1 ps   -3,029.8 ps
+slew, capacitance and fan-out misses   129           23
+after the tree's repair
+cells at global route                  60,808        57,433
+cell area at global route              8,865.8 um2   8,562.7 um2
+setup WNS at global route (slow)       -21.8 ps      -12.4 ps
+setup TNS at global route (slow)       -132.2 ps     -43.7 ps
+hold WNS at global route (both)        -60.3 ps      -42.9 ps
+hold TNS at global route (both)        -19,422.6 ps  -12,421.2 ps
+arrival spread at global route (slow)  78.2 ps       63.6 ps
+slew, capacitance and fan-out misses   236           141
+at global route (slow)
+overflow                               0             0
+=====================================  ============  ============
+
+T33's figures after the tree are those of T35 (the release run of commit
+4c47f51), whose tree and repair match T33's (same cells, same slack).
+
+At global route ``test_mode`` no longer appears among the slew misses
+(T33: 376.1 ps at the port). The nine TIELO cells that the placement
+stage inserted replace the one of T33. The largest misses left at the
+slow corner are the input pins of repeaters on long wires (up to 430.3
+ps at ``wire73275/A``) and level nets of the clock tree (223.5 ps at a
+leaf buffer's input), which the ECO stage's repair and clock section
+address on routed parasitics.
+
+4 Not done
+==========
+
+T37 was not routed in detail, taken through its ECO stage or signed
+off; its figures are global-route estimates. The release run then in
+progress is of the commit before this change.
