@@ -103,7 +103,51 @@ the latest in the tree (643.9 ps at the slow corner with derates). The
 tree's level nets are not buffered again after global routing, so one
 detour of a level net moves a whole branch.
 
-4 Not checked
+4 Commit e6bb654
+================
+
+A clean clone of commit e6bb654 ran ``make signoff`` on twelve threads
+(``FLOW_THREADS=12 SIGNOFF_JOBS=8``), with an empty build folder, from
+03:30. Times below are minutes from the start.
+
+====================  =====  ==============================================
+Step                  Min    Result
+====================  =====  ==============================================
+slice to GDS          31     R13's cells (25,472) and sign-off figures
+slice views           32     one session a corner
+slice sign-off run    44     SIGNOFF PASS (28 passed), setup +5.6 ps, hold
+                             +4.4 ps, static drop 0.47%, as R13
+top placement         55
+top tree              63
+top tree repair       70     as T32 and T35: setup -11.2 ps, hold -14.9 ps
+                             under both derate sets, spread 47.1 ps
+top global route      97     no overflow; setup -29.5 ps at the slow
+                             corner, below the route gate's -25 ps, so the
+                             stage failed and wrote its database as
+                             ``5_1_grt_failed``; hold -56.0 ps under both
+                             derate sets, spread 68.1 ps
+xcheck                98     PASS at both levels
+scan shift            98     PASS at both levels (the slice's 4 chains,
+                             and the top's 20 chains, on the placed
+                             databases of both levels)
+slice trunk           98     FAIL, 74.68 um below M5 (as R13)
+slice routed targets  99     PASS, 0 of 5 targets missed (skew 42.3 ps,
+                             latest register 258.9 ps)
+top trunk, routed     99     FAIL: no top database, netlist or SPEF to
+targets, flat timing         read
+====================  =====  ==============================================
+
+``make signoff`` ended after 99 minutes with exit status 2, listing
+``signoff-top slice-trunk top-trunk check-routed-top flat-timing`` as
+failed. It is the first run of the command seen to end; the top had no
+routed database, so it has no sign-off report from this run. The same
+tree database routed globally on eight threads (T35) gave -22.4 ps at
+the slow corner and on twelve threads in T33 -21.8 ps: the global
+route's result depends on the thread count, and at -25 ps the gate has
+a few picoseconds of room. The next commit (test nets, ties and scan
+order, ``top_test_nets.rst``) gave -12.4 ps at the same gate (T37).
+
+5 Not checked
 =============
 
 No clean-checkout run has been made of the later commits, whose slice

@@ -50,6 +50,7 @@ R10  tmu_slice   84.564 x 169.020   25,294  3,666.2   59.5%  +15.0   0         +
 R11  tmu_slice   86.130 x 172.260   25,375  3,678.8   57.4%  +1.4    0         +3.8     0         0        slice_final_outline.rst
 R12  tmu_slice   86.130 x 172.260   --      --        --     --      --        --       not run   not run  slice_final_outline.rst
 R13  tmu_slice   86.130 x 172.260   25,472  3,690.1   57.4%  +5.6    0         +4.4     0         0        slice_final_outline.rst
+R14  tmu_slice   86.130 x 172.260   25,023  3,660.1   57.2%  +5.8    0         +4.5     0         0        top_test_nets.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
 T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst

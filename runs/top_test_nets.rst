@@ -116,9 +116,39 @@ ps at ``wire73275/A``) and level nets of the clock tree (223.5 ps at a
 leaf buffer's input), which the ECO stage's repair and clock section
 address on routed parasitics.
 
-4 Not done
+4 The slice with these changes (R14)
+====================================
+
+The repair changes reach the slice's flow too (the scan order does not:
+the slice sets no ``scan_gate_bin``). A clean clone of the commit that
+made them built the slice to GDS and views on three threads (``make
+slice-final slice-views``, 92 minutes) and ran ``signoff run`` on it:
+SIGNOFF PASS, 28 checks passed.
+
+=================================  ==============  ==============
+Figure                             R13             R14
+=================================  ==============  ==============
+cells after placement              22,594          22,162
+tie cells added at placement       none            1
+cells, routed                      25,472          25,023
+cell area                          3,690.1 um2     3,660.1 um2
+utilization (routed targets)       57.4%           57.2%
+setup at sign-off                  +5.6 ps         +5.8 ps
+hold at sign-off                   +4.4 ps         +4.5 ps
+static drop at sign-off            0.47%           0.47%
+clock skew (routed targets)        42.3 ps         45.8 ps
+hold buffers (routed targets)      5.7%            5.7%
+trunk wire below M5                74.7 um         76.9 um
+=================================  ==============  ==============
+
+At placement the buffers that the repair put on 18 nets fell from 810 to
+377 once ``buffer_ports`` had given the test mode an input buffer. The
+slice's chains cross clock nets 1,214 times in 4,249 hops (stitch
+report); it keeps its order, since its hold is met. The top's run T38
+was built on R13's views and GDS, not R14's.
+
+5 Not done
 ==========
 
-T37 was not routed in detail, taken through its ECO stage or signed
-off; its figures are global-route estimates. The release run then in
-progress is of the commit before this change.
+T37's own figures are global-route estimates; its detailed route, ECO
+stage and sign-off run are run T38.
