@@ -87,6 +87,8 @@ T34  sacele_tmu  305.316 x 396.900  --      --        --     --      --        -
 T35  sacele_tmu  305.316 x 396.900  60,726  8,861.7   --     -97.0   -1,091.5  -122.2   0         1        release.rst
 T36  sacele_tmu  305.316 x 396.900  60,808  8,865.8   --     -24.7   -132.6    -29.3    0         1        top_signoff.rst
 T37  sacele_tmu  305.316 x 396.900  57,433  8,562.7   --     -12.4   -43.7     -42.9    0         not run  top_test_nets.rst
+T38  sacele_tmu  305.316 x 396.900  57,433  8,562.7   --     -40.8   -138.8    -25.2    0         1        top_test_nets.rst
+T39  sacele_tmu  305.316 x 396.900  57,433  8,562.7   --     -40.8   -138.0    -21.3    0         1        top_test_nets.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -162,7 +164,11 @@ endpoints, hold at the fast corner); T35 is the top of the release run of commit
 threads) at the end of its detailed route, setup at the slow corner and hold under both derate
 sets; T37 (test nets and ties in the electrical repair, scan chains
 ordered by clock gate) stops at global route and carries its figures
-there, setup at the slow corner and hold under both derate sets. The earlier runs carry their figures after the
+there, setup at the slow corner and hold under both derate sets; T38 is
+T37 routed in detail (extracted, before its ECO stage, which was stopped
+in its incremental global route), and T39 is T38 taken to GDS without an
+ECO, with the figures of its sign-off run (setup TNS over its 10
+endpoints, hold at the fast corner). The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and
 T28, whose setup is after the tree's repair at the slow corner.

@@ -147,8 +147,118 @@ slice's chains cross clock nets 1,214 times in 4,249 hops (stitch
 report); it keeps its order, since its hold is met. The top's run T38
 was built on R13's views and GDS, not R14's.
 
-5 Not done
+5 Detailed route and ECO stage (T38)
+====================================
+
+T37's database was routed in detail on twelve threads (72 minutes, peak
+memory 28.1 GB) and its ECO stage started on the routed database.
+
+Routed, on extracted parasitics (``5_2_route`` summaries):
+
+======================================  ============  ============
+Figure                                  T33           T38
+======================================  ============  ============
+router markers                          1             1
+setup WNS (slow)                        -24.7 ps      -40.8 ps
+setup TNS (slow)                        -232.6 ps     -138.8 ps
+hold WNS (both derate sets)             -40.9 ps      -25.2 ps
+arrival spread (slow)                   89.3 ps       80.4 ps
+slew, capacitance and fan-out misses    1,396         1,484
+cells                                   60,808        57,433
+======================================  ============  ============
+
+The one marker is T33's: M4 spacing at the low event memory's pin
+(``u_event_queue.u_low.u_macro``, net ``u_event_queue.read_high[0]``,
+295.876, 63.024 um). The worst setup endpoints are again slice 1's
+result words in the merge's receive queue.
+
+The ECO stage's repairs on the routed parasitics took minutes:
+``repair_design`` (case lifted) inserted 721 buffers on 600 nets and
+resized 15 cells, which took setup from -40.8 to -10.5 ps; four clock
+buffers were sized up, and of 13 clock pins above 36 ps one delay cell
+was swapped and 7 buffers added; sizing 11 cells took setup to +6.5 ps
+(every endpoint); under the fast corner's derates 794 endpoints lay
+below the 5 ps margin (worst -21.2 ps, a serializer scan input) and 773
+hold buffers took them to +5.0 ps (T34 on T33: 1,788). The edit touched
+2,922 nets (T34: 4,817). The incremental global route that gives the
+touched nets their guides then ran for 76 minutes on one thread, in the
+router's maze routing (a stack sample of the process, twice), and was
+stopped before the detailed route, so that the sign-off run below could
+end within the session. The ECO stage of this flow has therefore still
+not ended on a routed top.
+
+6 Sign-off run of T38's routed database (T39)
+=============================================
+
+As with T36, the routed database was taken through the final stage and
+GDS merge with the ECO stage left out (``5_2_route.odb`` copied as
+``5_3_eco.odb``; 7 minutes on three threads), and ``signoff run`` ran on
+it with the project's trunk report, routed targets and flat timing.
+
+The run ended in SIGNOFF OPEN (not signed off): 24 checks passed, and
+routing, slack, clocks, electrical and record are open, each under its
+row in ``signoff/pending``. Structure and crossings pass (they failed on
+T36 before the top's configuration listed the constant status bit,
+HTRANS[0] and the scan data into the slices); DRC (248 of 1,240
+windows), LVS, grid, IR drop, equivalence, gate-level simulation, bench,
+coverage, mutants, power, macros and the constraint checks pass. The run
+took about 70 minutes with ``-j 8``, beside the trunk report and flat
+timing.
+
+=====================================  ===============  ===============
+Figure (sign-off)                      T36              T39
+=====================================  ===============  ===============
+setup, slow corner                     -24.7 ps (9)     -40.8 ps (10)
+output setup                           -9.1 ps          met
+hold, fast corner                      -29.3 ps (641)   -21.3 ps (172)
+hold, typical corner                   --               -10.7 ps (7)
+hold, slow corner                      -10.6 ps         -7.3 ps (12)
+slew misses, slow / typical / fast     1,396/150/120    1,484/77/65
+worst slew, slow                       627.7 ps         417.2 ps
+clock pin slew, typical                77.6 ps (3)      77.3 ps (1)
+router markers                         1                1
+static IR drop                         1.65%            1.87%
+clock skew (sign-off figure)           --               80.4 ps
+=====================================  ===============  ===============
+
+Endpoint counts are in brackets. The worst slew misses are now the inputs
+of repeaters on slice 1's result words (``u_merge.g_receive[1].pin_store``
+to the receive queue): the repeater chain has a stage on each side of a
+slice, and a BUFx24 drives the wire across it (417.2 ps at
+``wire73240/A``). The test mode's nets and the tie net, the worst of
+T36, are no longer among the misses.
+
+The project's checks on T39:
+
+- trunk report: 1,847.6 um below M6 on 131 of 868 trunk nets (T36:
+  2,030.0 um on 130 of 858);
+- routed targets: all 7 pass; core_clk insertion 436.2 to 522.9 ps
+  (skew 86.7 ps; T36: 462.4 to 560.1 ps, 97.7 ps), hold buffers 1.8% of
+  cell area (T36: 3.1%), SLVT 2.6% of cells;
+- flat timing (R13's slices): setup -40.8 ps at the slow corner, hold
+  -20.2 ps slow and -21.4 ps fast, both modes; core_clk skew over both
+  levels' registers 87.1 ps, which passes (T36: 120.5 ps).
+
+Excerpt of the run's summary::
+
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 1484 pins over; worst wire73240/A 0.4172 ns (at most 0.09)
+  OPEN  slack        29 of 36 items passed
+        fail setup/func/SS: -0.04079 ns, u_merge.g_receive[1].pin_store[86]$_DFF_P_/QN
+             to u_merge.g_receive[1].u_queue.g_entry[0].value[86]$_DFF_P_/D; 10 of 20426 endpoints miss
+        fail hold/func/FF: -0.02125 ns, u_serializer.g_bank[15].flags[45]$_DFF_P_/QN
+             to u_serializer.g_bank[17].flags[30]$_DFF_P_/SI; 172 of 20442 endpoints miss
+  OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 77.252 ps (at most 60), core_ready$_SDFF_PN0_/CLK; 1 of 9536 pins over
+  OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M4: 1 ... inst:u_event_queue.u_low.u_macro and u_event_queue.read_high[0]
+  SIGNOFF OPEN sacele_tmu (not signed off): 24 passed; open: routing, slack, clocks,
+        electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
+
+7 Not done
 ==========
 
-T37's own figures are global-route estimates; its detailed route, ECO
-stage and sign-off run are run T38.
+T38's ECO stage has not ended (section 5), so the top has no
+flow-built database with an ECO, and the sign-off run above is of the
+routed database without one. The top was built on R13's slice views,
+not R14's.
