@@ -187,6 +187,18 @@ stopped before the detailed route, so that the sign-off run below could
 end within the session. The ECO stage of this flow has therefore still
 not ended on a routed top.
 
+Two trials on T38's routed database then ran the ECO stage's script up to
+its incremental global route, on four threads, and stopped there. With
+``-congestion_iterations 5 -allow_congestion`` on the start of the
+incremental route, its end stopped on GRT-0232 (routing congestion too
+high) after the same repairs and 2,922 touched nets. With
+``-allow_congestion`` on its end too, it ended in 5 seconds with a
+warning that congestion remains (GRT-0115). The ECO stage now routes so
+(``flow/sacele_tmu/eco.tcl``), and leaves the remaining congestion to the
+detailed route; how much congestion remains, and whether the detailed
+route clears it, has not been seen, since no detailed route followed
+either trial.
+
 6 Sign-off run of T38's routed database (T39)
 =============================================
 

@@ -64,7 +64,16 @@ puts [format "before the ECO: setup %.1f ps (slow), hold %.1f ps" $setup_before 
 
 # Unchanged cells are locked, so that legalisation moves only new and
 # resized ones.
-global_route -start_incremental
+#
+# The incremental global route of the touched nets runs few overflow
+# passes and may end with congestion, which the detailed route resolves.
+# With the router's default it ran 76 minutes on one thread in maze
+# routing on T38 (2,922 touched nets) and was stopped, as it had run over
+# 60 minutes in the release run of 4c47f51; with 5 passes and without
+# leave to end congested it stopped on GRT-0232; with both it ended in 5
+# seconds (trials on T38's routed database).
+set eco_congestion_iterations 5
+global_route -start_incremental -congestion_iterations $eco_congestion_iterations -allow_congestion
 
 # Slew, capacitance and fanout on data nets, then clock buffers whose loads
 # see more than the clock slew target on routed parasitics
@@ -188,7 +197,7 @@ foreach name $touched {
   if { $wire ne "NULL" } { odb::dbWire_destroy $wire }
 }
 
-global_route -end_incremental -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/5_3_eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Strayed trunk nets

@@ -59,7 +59,9 @@ are from T39: the top flow of commit 98fc776 on T33's synthesis and R13's
 views, routed in detail (T38) and taken to GDS without the ECO stage,
 whose sign-off run, trunk report, routed targets and flat timing are in
 `runs/top_test_nets.rst`; and from T29, T30, T32, T33 and T36 where
-named. The top's flow of this README's commit is that of 98fc776. Placement figures use ideal clocks, figures after the tree
+named. The top's flow of this README's commit is that of 98fc776 but
+for the ECO stage's incremental global route, changed at this commit,
+which no run has yet taken to a detailed route. Placement figures use ideal clocks, figures after the tree
 propagated clocks on placement parasitics, and routed figures extracted
 parasitics. The macros have typical-only timing views, so every figure
 through a macro or a slice view is an estimate.
@@ -142,8 +144,9 @@ Open, each in `signoff/pending` with its figure:
 - Top back end: no top database has been through the ECO stage (on T38
   its repairs met setup and hold before routing, and its incremental
   global route of 2,922 touched nets ran 76 minutes on one thread and
-  was stopped), so the top's sign-off run was made on T39, without an
-  ECO; `make signoff` of e6bb654 ended at the top's global-route gate,
+  was stopped; the stage now lets that route end congested after 5
+  passes, 5 seconds in a trial, not yet followed by a detailed route),
+  so the top's sign-off run was made on T39, without an ECO; `make signoff` of e6bb654 ended at the top's global-route gate,
   and no clean-checkout run has built the top's GDS.
 - Top timing at sign-off (T39): setup -40.8 ps, hold -21.3 ps at the
   fast corner, 1,484 slew misses (the worst on repeaters either side of
