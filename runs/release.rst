@@ -216,11 +216,93 @@ top final, GDS        441    final database at 435, GDS merged and the
                              routed picture drawn at 441: the first top
                              GDS that make signoff has built
 top sign-off run      441-   started, and stopped with the run at the
-                             session's end, so the top has no sign-off
-                             report from this run, and the project's
-                             checks that follow in make signoff did not
-                             run
+                             session's end
 ====================  =====  ==============================================
+
+The run's build folder was kept, and in the next session the steps of
+``make signoff`` after the slice's sign-off run were run in it from the
+same clean checkout, each as its own make target and in the same order
+(``signoff-top xcheck scan-sim-slice scan-sim-top slice-trunk top-trunk
+check-routed-slice check-routed-top flat-timing``, ``FLOW_THREADS=12
+SIGNOFF_JOBS=8``), from 17:33; nothing upstream was rebuilt. Times
+below are minutes from that start.
+
+====================  =====  ==============================================
+Step                  Min    Result
+====================  =====  ==============================================
+top sign-off run      122    SIGNOFF OPEN (not signed off), 24 passed;
+                             open: routing, slack, clocks, electrical,
+                             record (T41, below)
+four-state reset      122    pass at both levels
+simulation
+scan shift            126    slice 4 chains, top 20 chains: pass
+simulations
+slice trunk report    126    fails: 76.85 um below M5
+top trunk report      126    fails: 2,619.33 um below M6 on 124 of 865
+                             trunk nets (T40 before the ECO stage:
+                             2,543.59 um on 119 of 859)
+slice routed targets  126    all pass (utilization 57.2%, skew 45.8 ps,
+                             latest register 262.1 ps)
+top routed targets    127    fails on core_clk skew: 138.2 ps (445.4 to
+                             583.6 ps, the latest at serializer bank 2);
+                             the other six pass (insertion 583.6 ps
+                             against 590, hold buffers 2.6% of cell area,
+                             SLVT 2.5% of cells, channels 9.97 and 9.99
+                             um)
+flat timing           143    fails in both modes: setup -21.5 ps at the
+                             slow corner, hold -16.1 ps slow and -39.2 ps
+                             fast, core_clk skew over both levels'
+                             registers 152.7 ps
+====================  =====  ==============================================
+
+The whole of ``make signoff`` of commit 15fc71b thus took 441 minutes to
+the top's GDS and 143 more for the top's sign-off run and the project's
+checks, about 584 minutes of running in all, over two sessions.
+
+The top's sign-off run (T41, after its ECO stage) against T39's (no
+ECO stage, on R13's views):
+
+=====================================  ===============  ===============
+Figure                                 T39              T41
+=====================================  ===============  ===============
+checks passed                          24               24
+setup, slow corner                     -40.8 ps (10)    -21.5 ps (17)
+hold, fast corner                      -21.3 ps (172)   -39.2 ps (146)
+hold, typical corner                   -10.7 ps (7)     -20.0 ps (20)
+hold, slow corner                      -7.3 ps (12)     -16.1 ps (96)
+slew misses, slow / typical / fast     1,484/77/65      256/80/74
+worst slew, slow                       417.2 ps         189.9 ps
+clock pin slew, typical                77.3 ps (1)      121.6 ps (4)
+router markers                         1                1
+static IR drop                         1.87%            2.15%
+clock skew (sign-off figure)           80.4 ps          126.9 ps
+=====================================  ===============  ===============
+
+Endpoint and pin counts are in brackets. The worst slew misses of T41
+are the inputs of two macro clock buffers (``clkbuf_macro_4/A`` and
+``clkbuf_macro_6/A``, 189.9 ps at the slow corner), which the tree hangs
+on a tree net far from their memory's pin; the worst hold is a scan hop
+into serializer bank 2 (``g_bank[27].flags[52]`` to
+``g_bank[2].flags[34]/SI``), whose clock pins read 121.6 ps at the
+typical corner after the ECO stage's route; the worst setup is slice 1's
+result words from the merge's pin-side registers into its receive queue,
+as in T39.
+
+Excerpt of the run's summary::
+
+  OPEN  electrical   7 of 13 items passed
+        fail slew/func/SS: 256 pins over; worst clkbuf_macro_4/A 0.1899 ns (at most 0.09)
+  OPEN  slack        29 of 36 items passed
+        fail setup/func/SS: -0.021529 ns, u_merge.g_receive[1].pin_store[5]$_DFF_P_/QN
+             to u_merge.g_receive[1].u_queue.g_entry[0].value[5]$_DFF_P_/D; 17 of 20426 endpoints miss
+        fail hold/func/FF: -0.039241 ns, u_serializer.g_bank[27].flags[52]$_DFF_P_/QN
+             to u_serializer.g_bank[2].flags[34]$_DFF_P_/SI; 146 of 20442 endpoints miss
+  OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 121.56 ps (at most 60), u_serializer.g_bank[2].flags[34]$_DFF_P_/CLK; 4 of 9536 pins over
+  OPEN  routing      5 of 6 items passed
+        fail rules/Metal_Spacing/M4: 1 ... inst:u_event_queue.u_low.u_macro and u_event_queue.read_high[0]
+  SIGNOFF OPEN sacele_tmu (not signed off): 24 passed; open: routing, slack, clocks,
+        electrical, record; not applicable: lock, frozen, antenna, rebuilt, faults
 
 The ECO stage met setup and hold on the routed parasitics of the stage
 before, and its own detailed route took both back and more. The route
@@ -252,7 +334,7 @@ on M5 in the vertical channel between the slices.
 On this machine a whole ``make signoff`` takes longer than a session:
 the slice and its sign-off run 92 minutes, the top to global route 90,
 each detailed route of the top over two hours, and the top's sign-off
-run about 70 minutes on the last machine. Ways to shorten it that were
+run 122 minutes (about 70 on the last machine). Ways to shorten it that were
 not tried: the slice's sign-off run beside the top's flow instead of
 ahead of it; a top that meets setup, hold and slew at its first detailed
 route, so that its ECO stage is skipped as the slice's is (hold repair

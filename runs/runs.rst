@@ -176,7 +176,9 @@ top of the release run of commit 15fc71b (twelve threads); R15 carries
 its sign-off run's setup and hold, and T40 its figures at the end of its
 first detailed route (extracted, setup at the slow corner, hold under
 both derate sets); T41 is T40 after its ECO stage, with the same kinds
-of figures. The earlier runs carry their figures after the
+of figures (its sign-off run, made from the kept build folder in the
+next session, read setup -21.5 ps over 17 endpoints and hold -39.2 ps
+at the fast corner). The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and
 T28, whose setup is after the tree's repair at the slow corner.

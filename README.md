@@ -28,23 +28,25 @@ twelve threads, with the same figures.
 Its trunk wire below M5 (76.9 um in R14 and R15, against zero) is the project's
 own check and stays open.
 
-The top's latest sign-off run is of T39: the top flow of commit 98fc776
-(T37 to global route, T38 routed in detail, on T33's synthesis and R13's
-slice views) taken through the final stage and GDS merge with its ECO
-stage left out (records in `runs/top_test_nets.rst`). It ended in
-SIGNOFF OPEN (not signed off) with 24 checks passed, among them LVS, the
-DRC deck (on the 248 of 1,240 windows that the command drew), grid,
-static IR drop (1.87%), equivalence, gate-level simulation, structure
-and crossings. Open, each under a row of `signoff/pending`: setup misses
-by 40.8 ps (10 endpoints, slice 1's result words into the merge), hold
-by 21.3 ps at the fast corner (172 endpoints; T36: 641), 1,484 pins
-exceed the slew limit at the slow corner, one register's clock pin reads
-77.3 ps at the typical corner, the router's checker finds one M4 marker
-at an event memory pin, and `runs/signoff.csv` has no row for the top.
-The ECO stage that repairs these met setup and hold before routing on
-T38's routed parasitics and again on T40's (the release run of commit
-15fc71b), but T40's detailed route after the edit took it back (T41:
-setup -21.5 ps, hold -44.9 ps under both derate sets).
+The top's latest sign-off run is of T41, the top of `make signoff` of
+commit 15fc71b from a clean checkout (slice R15), after its ECO stage;
+the run's last steps (the top's sign-off run and the project's checks)
+were made in its kept build folder in a second session
+(`runs/release.rst`, section 5). It ended in SIGNOFF OPEN (not signed
+off) with 24 checks passed, among them LVS, the DRC deck (on the 248 of
+1,240 windows that the command drew), grid, static IR drop (2.15%),
+equivalence, gate-level simulation, structure and crossings. Open, each
+under a row of `signoff/pending`: setup misses by 21.5 ps (17
+endpoints, slice 1's result words into the merge), hold by 39.2 ps at
+the fast corner (146 endpoints, scan hops into serializer bank 2), 256
+pins exceed the slew limit at the slow corner (worst 189.9 ps at two
+macro clock buffers' inputs), serializer bank 2's clock pins read 121.6
+ps at the typical corner, the router's checker finds one M4 marker at an
+event memory pin, and `runs/signoff.csv` has no row for the top. T39
+(the top flow of commit 98fc776 taken to GDS without its ECO stage) had
+setup -40.8 ps, hold -21.3 ps and 1,484 slew misses: the ECO stage
+repairs slew, but its detailed route takes setup and hold back and
+slows clock nets that it did not edit.
 
 The RTL proposed for freeze is that of commit e74c2d6, which gave the core
 reset a distribution register for each region of the die; the slice's RTL
@@ -57,14 +59,12 @@ Each figure names the run that made it (run table in `runs/runs.rst`).
 The functional figures are from commit e74c2d6. The slice's figures are
 from R14, the slice flow of commit 98fc776, which is unchanged at this
 README's commit, and from R13 (commit b529eb5) where named. The top's
-are from T39: the top flow of commit 98fc776 on T33's synthesis and R13's
-views, routed in detail (T38) and taken to GDS without the ECO stage,
-whose sign-off run, trunk report, routed targets and flat timing are in
-`runs/top_test_nets.rst`; and from T29, T30, T32, T33 and T36 where
-named, and from T40, the release run of commit 15fc71b, where named
-(`runs/release.rst`, section 5). The top's flow of this README's commit
-is that of 15fc71b, which T40 ran from a clean checkout through its
-first detailed route and into the ECO stage's detailed route. Placement
+are from T41: the top of `make signoff` of commit 15fc71b from a clean
+checkout (T40 before its ECO stage), whose sign-off run, trunk report,
+routed targets and flat timing are in `runs/release.rst`, section 5;
+and from T39 (the top flow of commit 98fc776 taken to GDS without the
+ECO stage, `runs/top_test_nets.rst`), T29, T30, T32, T33 and T36 where
+named. The top's flow of this README's commit is that of 15fc71b. Placement
 figures use ideal clocks, figures after the tree
 propagated clocks on placement parasitics, and routed figures extracted
 parasitics. The macros have typical-only timing views, so every figure
@@ -81,23 +81,23 @@ through a macro or a slice view is an estimate.
 | Slice DRC, LVS, router check | clean | pass (DRC deck, LVS, the router's checker run afresh) | R14 sign-off |
 | Slice slew | 90 ps | pass (R11 had 6 clock leaf buffer inputs up to 104.1 ps, before wide leaf nets were split) | R14 |
 | Slice static IR drop | 0.5% | 0.47% | R14 sign-off |
-| Top setup, slow corner with derates | within 48 ps of 960 ps at placement; met at sign-off | +2.6 ps at placement (T32); **-40.8 ps** at sign-off (10 endpoints, slice 1's result words into the merge), output setup met; the ECO stage's repair met it before routing (T38, +6.5 ps) | T32, T39 (open) |
-| Top hold, fast corner with derates | met at sign-off | **-21.3 ps** at sign-off (172 endpoints; T36: 641), with hold repair after the tree only; the ECO stage's repair met it before routing (T38, 773 buffers) | T39 (open) |
-| Top routing | no overflow, clean detailed route | no overflow at global route; 1 router marker after detailed routing (M4 spacing at an event memory pin, the same in T33, T38 and T40); sign-off's routing check finds that **1 marker**; DRC deck and LVS pass at sign-off | T38, T39, T40 |
-| Top slew | 90 ps | **1,484 pins** over at the slow corner at sign-off (worst 417.2 ps, a repeater input on a wire across a slice), before the ECO stage's repair | T39 (open) |
-| Top static IR drop | 2.5% | 1.87% at sign-off (static, fed at the 14 M9 pin shapes of each supply) | T39 |
-| Flat timing across the hierarchy | met | **setup -40.8 ps**, **hold -21.4 ps** fast, -20.2 ps slow, core_clk skew 87.1 ps over both levels' registers (T36: 120.5 ps), both modes | T39 (open) |
+| Top setup, slow corner with derates | within 48 ps of 960 ps at placement; met at sign-off | +2.6 ps at placement (T32); **-21.5 ps** at sign-off (17 endpoints, slice 1's result words into the merge; T39 without an ECO stage: -40.8 ps), output setup met | T32, T41 (open) |
+| Top hold, fast corner with derates | met at sign-off | **-39.2 ps** at sign-off (146 endpoints, scan hops into serializer bank 2), after an ECO stage that had met it before its detailed route (+5.0 ps); T39 without one: -21.3 ps (172) | T41, T39 (open) |
+| Top routing | no overflow, clean detailed route | no overflow at global route; 1 router marker after detailed routing (M4 spacing at an event memory pin, the same in T33, T38, T40 and T41); sign-off's routing check finds that **1 marker**; DRC deck and LVS pass at sign-off | T40, T41 |
+| Top slew | 90 ps | **256 pins** over at the slow corner at sign-off (worst 189.9 ps at two macro clock buffers' inputs), after the ECO stage's repair (T39 without it: 1,484, worst 417.2 ps) | T41 (open) |
+| Top static IR drop | 2.5% | 2.15% at sign-off (static, fed at the 14 M9 pin shapes of each supply) | T41 |
+| Flat timing across the hierarchy | met | **setup -21.5 ps** (functional mode), **hold -39.2 ps** fast, -16.1 ps slow, **core_clk skew 152.7 ps** over both levels' registers (T39: 87.1 ps), both modes | T41 (open) |
 | Slice utilization | 56% | 54.5% placed, 57.2% routed (target scripts: 56% within 1.5) | R14 |
 | Slice outline | 2:1 | 172.26 x 86.13 um (2.000) | R13 |
 | Top outline | 1.3:1 | 396.90 x 305.316 um (1.300) | T30 |
 | Channels between slices | at most 10 um | 9.97 um and 9.99 um (floorplan target script, all 8 top targets pass) | T32 placement |
-| SLVT share | at most 32% of cells | 2.0% (slice clock buffers), 2.6% (top: its clock buffers) | R14, T39 |
-| Hold buffers | under 10% of cell area | 5.7% (slice), 1.8% (top; T36: 3.1%) | R14, T39 |
+| SLVT share | at most 32% of cells | 2.0% (slice clock buffers), 2.5% (top: its clock buffers) | R14, T41 |
+| Hold buffers | under 10% of cell area | 5.7% (slice), 2.6% (top) | R14, T41 |
 | Slice insertion delay, slow, derated | 235 ps share underated (about 262 derated) | 192.9 to 230.4 ps at the registers (R13); 262.1 ps latest in the routed targets script (R14) | R13, R14 |
-| Top insertion delay, slow, derated | at most 590 ps | 436.2 to 522.9 ps at the top's registers (routed targets script) | T39 |
-| Clock skew | 100 ps per domain | 45.8 ps (slice); 86.7 ps (top's own core_clk registers, routed targets script), 87.1 ps over both levels' registers (flat timing) | R14, T39 |
-| Clock slew | 40 ps | 30.4 ps at slice register pins (sign-off figure); at the top, **77.3 ps** at the core-ready register at the typical corner at sign-off (limit 60 ps there), level nets up to 223.5 ps at leaf buffer inputs at global route (T37) | R14, T37, T39 (open) |
-| Clock trunk below M5 (slice) / M6 (top) | zero | **76.9 um** (slice, R14 and R15), **1,847.6 um** on 131 of 868 trunk nets (top, T39), **2,543.6 um** on 119 of 859 (T40 before its ECO stage) | R14, R15, T39, T40 (open) |
+| Top insertion delay, slow, derated | at most 590 ps | 445.4 to 583.6 ps at the top's registers (routed targets script; T39: 436.2 to 522.9 ps) | T41 |
+| Clock skew | 100 ps per domain | 45.8 ps (slice); at the top **138.2 ps** (its own core_clk registers, routed targets script) and **152.7 ps** over both levels' registers (flat timing); T39: 86.7 and 87.1 ps | R14, T41 (open) |
+| Clock slew | 40 ps | 30.4 ps at slice register pins (sign-off figure); at the top, **121.6 ps** at serializer bank 2's registers at the typical corner at sign-off (limit 60 ps there; T39: 77.3 ps), level nets of the tree up to 203.1 ps at leaf buffer inputs after the tree (T40) | R14, T40, T41 (open) |
+| Clock trunk below M5 (slice) / M6 (top) | zero | **76.9 um** (slice, R14 and R15), **2,619.3 um** on 124 of 865 trunk nets (top, T41; T39: 1,847.6 um on 131 of 868) | R14, R15, T41 (open) |
 
 Functional checks (commit e74c2d6 and later): `make test` passes, which is
 `signoff run --only lock,design,bench,coverage,mutants` on the top (16
@@ -113,26 +113,25 @@ are in `make signoff`; their last results are in the release run below.
 (CI).
 
 `make signoff` from a clean checkout was last run on commit 15fc71b, on
-twelve threads, from 09:38 (`runs/release.rst`, section 5; slice R15,
-top T40). The slice reached its views after 75 minutes and its sign-off
-run ended in SIGNOFF PASS after 92, with R14's figures. The top passed
-its global-route gate for the first time in such a run (setup -8.5 ps at
-the slow corner against the floor of -25 ps, no overflow, after 182
-minutes); its detailed route took 139 minutes and left one router marker
-(setup -17.6 ps, hold -31.8 ps); its ECO stage repaired slew, setup and
-hold before routing (700 slew buffers, setup +5.4 ps, 750 hold buffers,
-hold +5.0 ps at the fast corner, 2,820 nets touched), ended its
-incremental global route in seconds, and ended after 104
-minutes with the same one marker, but its detailed route took the timing back
-(T41: setup -21.5 ps, hold -44.9 ps under both derate sets, clock pin
-slew 123.8 ps at two serializer banks whose leaf nets the stage had not
-edited; slew misses 1,429 to 256). The run then built the top's final
-database and GDS, the first top GDS from `make signoff`, after 441
-minutes, and was stopped in the top's sign-off run at the session's end,
-so it has no top sign-off report;
-on this machine a whole `make signoff` takes longer than a session
-(`runs/release.rst`, section 6). The run before, of commit e6bb654, stopped at that gate
-(-29.5 ps).
+twelve threads (`runs/release.rst`, section 5; slice R15, top T40 and
+T41). The slice reached its views after 75 minutes and its sign-off run
+ended in SIGNOFF PASS after 92, with R14's figures. The top passed its
+global-route gate (setup -8.5 ps at the slow corner against the floor of
+-25 ps, no overflow) after 182 minutes; its detailed route took 139
+minutes and left one router marker (setup -17.6 ps, hold -31.8 ps); its
+ECO stage repaired slew, setup and hold before routing (700 slew
+buffers, setup +5.4 ps, 750 hold buffers, hold +5.0 ps at the fast
+corner, 2,820 nets touched), and its detailed route took setup and hold
+back (T41). The run built the top's final database and GDS after 441
+minutes and was stopped in the top's sign-off run at the session's end;
+in the next session the remaining steps (the top's sign-off run, the
+four-state and scan shift simulations, both trunk reports, both routed
+targets scripts and flat timing) ran in its kept build folder in 144
+minutes, about 584 minutes in all. The four-state reset and scan shift
+simulations pass at both levels, the slice's routed targets pass, and
+the trunk reports, the top's routed targets (skew) and flat timing fail
+with the figures above. On this machine a whole `make signoff` takes
+longer than a session (`runs/release.rst`, section 6).
 
 ## Status
 
@@ -147,29 +146,33 @@ checkouts of 4c47f51 and e6bb654, and R14 with the current slice flow),
 the slice's outline and utilization, the top's placement timing target
 and its clock tree's insertion budget, the top's DRC deck, LVS, grid,
 static IR drop, equivalence, gate-level simulation, structure and
-crossings at sign-off (T39), the top's routed targets and flat-timing
-clock skew (T39), the project's checks (four-state reset and scan shift
-simulations, trunk report, flat timing, routed targets), and CI.
+crossings at sign-off (T39, T41), both levels built to GDS by `make
+signoff` from a clean checkout with a sign-off report at each level in
+both modes (R15, T41), the project's checks (four-state reset and scan
+shift simulations, trunk reports, flat timing, routed targets), each run
+by `make signoff`, and CI.
 
 Open, each in `signoff/pending` with its figure:
 
-- Top back end: the top's sign-off run is still that of T39, without an
-  ECO. In `make signoff` of commit 15fc71b the ECO stage ran to its end
-  for the first time (T41), met setup and hold before routing, and lost
-  both in its detailed route (setup -21.5 ps, hold -44.9 ps, clock pin
-  slew 123.8 ps); that run built the top's GDS and was stopped in the
-  top's sign-off run, and on this machine the whole command takes longer
-  than a session.
-- Top timing at sign-off (T39): setup -40.8 ps, hold -21.3 ps at the
-  fast corner, 1,484 slew misses (the worst on repeaters either side of
-  a slice), a register's clock pin at 77.3 ps at the typical corner;
-  flat timing setup -40.8 ps and hold -21.4 ps.
-- The router's one marker at the low event memory's pin (T33, T38).
-- The top's trunk wire below M6 (1,847.6 um on 131 nets in T39, 2,543.6
-  um on 119 nets in T40 before its ECO stage): the global router puts
-  trunk nets on M4 and M5 where M6 or M7 is taken, mostly in the east
-  strip, whose M7 carries the result and event buses.
-- Slice (R14): the trunk wire below M5 (76.9 um).
+- Top back end: the ECO stage does not converge in one pass. In `make
+  signoff` of commit 15fc71b (T41) it met setup and hold before its
+  detailed route, which took both back and slowed clock nets that the
+  edit had not touched; and the whole command takes longer than a
+  session on this machine.
+- Top timing at sign-off (T41): setup -21.5 ps, hold -39.2 ps at the
+  fast corner, 256 slew misses (the worst at two macro clock buffers'
+  inputs), serializer bank 2's clock pins at 121.6 ps at the typical
+  corner; flat timing setup -21.5 ps, hold -39.2 ps, skew 152.7 ps over
+  both levels; the top's own core_clk skew 138.2 ps (routed targets).
+  The spread of the top's tree grows from 28 ps after the tree to 66 ps
+  at global route (T40), where a few level nets span over 200 um from
+  one buffer.
+- The router's one marker at the low event memory's pin (T33, T38, T40,
+  T41).
+- The top's trunk wire below M6 (2,619.3 um on 124 nets in T41): the
+  global router puts trunk nets on M4 and M5 where M6 or M7 is taken,
+  mostly in the east strip, whose M7 carries the result and event buses.
+- Slice (R14, R15): the trunk wire below M5 (76.9 um).
 
 ## Use
 
