@@ -92,6 +92,10 @@ T38  sacele_tmu  305.316 x 396.900  57,433  8,562.7   --     -40.8   -138.8    -
 T39  sacele_tmu  305.316 x 396.900  57,433  8,562.7   --     -40.8   -138.0    -21.3    0         1        top_test_nets.rst
 T40  sacele_tmu  305.316 x 396.900  57,215  8,540.4   --     -17.6   -48.0     -31.8    0         1        release.rst
 T41  sacele_tmu  305.316 x 396.900  58,672  8,681.4   --     -21.5   -173.8    -44.9    0         1        release.rst
+T42  sacele_tmu  305.316 x 396.900  58,655  8,687.0   --     -9.5    -24.9     -34.5    0         not run  top_grt_repair.rst
+T43  sacele_tmu  305.316 x 396.900  --      --        --     --      --        --       --        not run  top_grt_repair.rst
+T44  sacele_tmu  305.316 x 396.900  58,580  8,679.2   --     -42.4   -462.5    -9.0     0         not run  top_grt_repair.rst
+T45  sacele_tmu  305.316 x 396.900  59,097  8,742.5   --     -53.1   -135.6    -19.0    0         not run  top_grt_repair.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -178,7 +182,10 @@ first detailed route (extracted, setup at the slow corner, hold under
 both derate sets); T41 is T40 after its ECO stage, with the same kinds
 of figures (its sign-off run, made from the kept build folder in the
 next session, read setup -21.5 ps over 17 endpoints and hold -39.2 ps
-at the fast corner). The earlier runs carry their figures after the
+at the fast corner). T42 to T45 start from T40's tree or placed
+database and carry their figures at the end of the global route stage
+(setup at the slow corner, hold under both derate sets); T43 was
+stopped after its clock balance. The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and
 T28, whose setup is after the tree's repair at the slow corner.
