@@ -96,6 +96,7 @@ T42  sacele_tmu  305.316 x 396.900  58,655  8,687.0   --     -9.5    -24.9     -
 T43  sacele_tmu  305.316 x 396.900  --      --        --     --      --        --       --        not run  top_grt_repair.rst
 T44  sacele_tmu  305.316 x 396.900  58,580  8,679.2   --     -42.4   -462.5    -9.0     0         not run  top_grt_repair.rst
 T45  sacele_tmu  305.316 x 396.900  59,097  8,742.5   --     -53.1   -135.6    -19.0    0         not run  top_grt_repair.rst
+T46  sacele_tmu  305.316 x 396.900  58,578  8,679.0   --     +0.3    0.0       -9.0     0         not run  top_grt_repair.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -182,7 +183,7 @@ first detailed route (extracted, setup at the slow corner, hold under
 both derate sets); T41 is T40 after its ECO stage, with the same kinds
 of figures (its sign-off run, made from the kept build folder in the
 next session, read setup -21.5 ps over 17 endpoints and hold -39.2 ps
-at the fast corner). T42 to T45 start from T40's tree or placed
+at the fast corner). T42 to T46 start from T40's tree or placed
 database and carry their figures at the end of the global route stage
 (setup at the slow corner, hold under both derate sets); T43 was
 stopped after its clock balance. The earlier runs carry their figures after the

@@ -50,6 +50,8 @@ T44   hold repair at global route on the          0         -42.4   -9.0    58,5
       endpoint repaired with a 10 ps margin
 T45   long tree nets given repeaters in the       0         -53.1   -19.0   59,097
       tree stage, then T44's global route
+T46   T44 with a 60 ps setup margin kept by the   0         +0.3    -9.0    58,578
+      hold repair
 ====  ==========================================  ========  ======  ======  =====
 
 Setup is the worst slack at the slow corner with its derates and hold
@@ -106,8 +108,25 @@ spread at global route was 57.4 ps (T40: 65.9 ps). Its global route
 stage used T44's hold repair and failed its gate the same way (setup
 -53.1 ps). The change is not in the flow.
 
+T46 (55 minutes, beside T42's detailed route): T44's stage with the
+hold repair keeping 60 ps of setup margin under the fast corner's
+derates. Setup was repaired at all 56 endpoints with a 10 ps margin
+(19 buffers removed, 27 inserted, 30 cells sized up), and the hold
+repair found 1,444 endpoints and inserted 1,354 buffers (hold buffers
+3.1% of cell area). At the end of the stage: no overflow, setup +0.3 ps
+at the slow corner (TNS 0; -9.1 ps under both derate sets), hold -5.9
+ps at the slow corner's derates and -9.0 ps under both (TNS -813.9 ps),
+worst at slice result words into the merge's pin-side registers, 106
+slew misses. T40's global route had setup -8.5 ps and hold -41.4 ps.
+This stage is the top's global route stage from this record's commit
+on; T46 has not been routed in detail.
+
 4 Not done
 ==========
 
 None of these runs has been through the ECO stage, GDS or a sign-off
-run. The thread count differs from the make signoff runs'.
+run, and T46, whose global route stage is now the flow's, has not been
+routed in detail: a top detailed route takes over two hours here. The
+thread count differs from the make signoff runs'. The ECO stage's own
+hold repair also runs under the fast corner's derates with no setup
+margin, as T44's did; it was not changed.

@@ -94,12 +94,37 @@ global_route -end_incremental
 
 estimate_parasitics -global_routing
 set_derate_role slow
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_repair_options
+repair_timing -setup -setup_margin $grt_setup_margin -skip_pin_swap {*}$grt_setup_repair_options
 set_derate_role both
+
+# Hold is repaired on the global route's parasitics written out and read
+# back as SPEF, under the fast corner's derates alone, as sign-off reads
+# it. Repaired with the router's parasitics live, every edit was routed
+# again globally and the repair ran over 30 minutes without ending a
+# pass (T31, T32, and again on T40's tree with 1,597 endpoints); on read
+# parasitics, as in the ECO stage, new nets take placement estimates and
+# are routed once afterwards (T44: 1,444 endpoints, 1,356 buffers, hold
+# -41.4 to -9.0 ps in minutes). The fast corner's derates leave out the
+# slow corner's ageing derate, so the setup that the repair keeps is read
+# about 50 ps too kindly at the slow corner (T44: setup repaired to +10
+# ps, then -42.4 ps after a hold buffer on a clock gate's enable); the
+# repair keeps a setup margin of that size.
 if { $hold_repair && $grt_hold_repair } {
+  set estimate_spef $results_dir/5_1_grt_estimate.spef
+  estimate_parasitics -global_routing -spef_file $estimate_spef
+  estimate_parasitics -placement
+  # The estimate is written one file a corner, named after the corner.
+  foreach corner {slow fast} {
+    read_spef -corner $corner [file rootname $estimate_spef]_$corner.spef
+  }
+  global_route -start_incremental -allow_congestion
+  set_derate_role fast
   unset_dont_use [get_lib_cells $hold_cells]
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+  repair_timing -hold -hold_margin $grt_hold_margin -setup_margin $grt_hold_setup_margin
   set_dont_use [get_lib_cells $hold_cells]
+  set_derate_role both
+  detailed_placement
+  global_route -end_incremental -allow_congestion
 }
 
 global_route -start_incremental

@@ -26,17 +26,37 @@ set layer_adjustments {
 # ended its 20 iterations with 3 congested edges left.
 set congestion_iterations 50
 
-# Hold is repaired after the tree and again in the ECO stage, on the
-# routed parasitics. At global route T31 and T32 found 2,591 and 2,175
-# hold endpoints (at worst -69.1 ps, scan hops from the pick registers'
-# gated branch, 125 ps early, into free registers), and the repair, whose
-# every edit there is routed again globally, ran over 30 minutes without
-# ending its first pass, so it stays off at global route. On T33's routed
-# parasitics (hold -40.9 ps under both derate sets, 1,725 endpoints below
-# zero) the same repair under the fast corner's derates ended in two
-# minutes with 613 buffers and no endpoint below zero.
-set grt_hold_repair 0
+# Hold is repaired after the tree, at global route and again in the ECO
+# stage, on the routed parasitics. At global route T31 and T32 found
+# 2,591 and 2,175 hold endpoints (at worst -69.1 ps, scan hops from the
+# pick registers' gated branch, 125 ps early, into free registers), and
+# the repair, whose every edit there is routed again globally, ran over
+# 30 minutes without ending its first pass, so it was left off; on T40's
+# tree it ended after about 35 minutes (T42). It now runs on the global
+# route's parasitics read back as SPEF (global_route.tcl), as the ECO
+# stage's repair does on extracted ones: on T33's routed parasitics (hold
+# -40.9 ps under both derate sets, 1,725 endpoints below zero) that
+# repair ended in two minutes with 613 buffers and no endpoint below
+# zero.
+set grt_hold_repair 1
 set eco_hold_repair 1
+
+# Setup repair at global route works every violating endpoint, with a
+# margin for what the detailed route takes: T40 went from -8.5 ps at
+# global route to -17.6 ps routed, where only the worst endpoint of 33
+# had been worked.
+set grt_setup_margin 10
+set grt_setup_repair_options {}
+
+# Hold margin at global route (ps): the routed hold of T40 read 9.6 ps
+# better than its global route (-31.8 against -41.4 ps), and new buffers'
+# wires are estimated until then.
+set grt_hold_margin 5
+
+# Setup margin (ps) that the hold repair at global route keeps under the
+# fast corner's derates, for the slow corner's ageing derate that they
+# leave out (global_route.tcl)
+set grt_hold_setup_margin 60
 
 # A balance delay cell that drives a clock pin above the slew target in
 # the ECO stage is swapped for this buffer. On T33's routed parasitics two
