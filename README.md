@@ -64,7 +64,12 @@ checkout (T40 before its ECO stage), whose sign-off run, trunk report,
 routed targets and flat timing are in `runs/release.rst`, section 5;
 and from T39 (the top flow of commit 98fc776 taken to GDS without the
 ECO stage, `runs/top_test_nets.rst`), T29, T30, T32, T33 and T36 where
-named. The top's flow of this README's commit is that of 15fc71b. Placement
+named. The top's flow of this README's commit is that of 15fc71b
+with one stage changed: its global route stage now repairs hold on the
+router's parasitics read back as SPEF and setup at every endpoint, which
+on T40's tree database ended at setup +0.3 ps and hold -9.0 ps under
+both derate sets, against -8.5 and -41.4 ps (T46, `runs/top_grt_repair.rst`);
+that stage has not yet been routed in detail, nor run in `make signoff`. Placement
 figures use ideal clocks, figures after the tree
 propagated clocks on placement parasitics, and routed figures extracted
 parasitics. The macros have typical-only timing views, so every figure
@@ -166,7 +171,10 @@ Open, each in `signoff/pending` with its figure:
   both levels; the top's own core_clk skew 138.2 ps (routed targets).
   The spread of the top's tree grows from 28 ps after the tree to 66 ps
   at global route (T40), where a few level nets span over 200 um from
-  one buffer.
+  one buffer; repeaters on those nets (T45) cut their slew but took the
+  insertion over 590 ps, and balancing again at global route (T43) did
+  not close the spread. Hold repair at global route (T46, now in the
+  flow) has not yet been routed.
 - The router's one marker at the low event memory's pin (T33, T38, T40,
   T41).
 - The top's trunk wire below M6 (2,619.3 um on 124 nets in T41): the
