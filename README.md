@@ -44,9 +44,11 @@ macro clock buffers' inputs), serializer bank 2's clock pins read 121.6
 ps at the typical corner, the router's checker finds one M4 marker at an
 event memory pin, and `runs/signoff.csv` has no row for the top. T39
 (the top flow of commit 98fc776 taken to GDS without its ECO stage) had
-setup -40.8 ps, hold -21.3 ps and 1,484 slew misses: the ECO stage
-repairs slew, but its detailed route takes setup and hold back and
-slows clock nets that it did not edit.
+setup -40.8 ps, hold -21.3 ps and 1,484 slew misses. In T41 the ECO
+stage repaired slew and met setup and hold before its own detailed
+route, which took setup and hold back (T40 before the stage: setup
+-17.6 ps, hold -31.8 ps under both derate sets) and slowed clock nets
+that the edit had not touched.
 
 The RTL proposed for freeze is that of commit e74c2d6, which gave the core
 reset a distribution register for each region of the die; the slice's RTL
