@@ -97,6 +97,7 @@ T43  sacele_tmu  305.316 x 396.900  --      --        --     --      --        -
 T44  sacele_tmu  305.316 x 396.900  58,580  8,679.2   --     -42.4   -462.5    -9.0     0         not run  top_grt_repair.rst
 T45  sacele_tmu  305.316 x 396.900  59,097  8,742.5   --     -53.1   -135.6    -19.0    0         not run  top_grt_repair.rst
 T46  sacele_tmu  305.316 x 396.900  58,578  8,679.0   --     +0.3    0.0       -9.0     0         not run  top_grt_repair.rst
+T47  sacele_tmu  305.316 x 396.900  58,655  8,687.0   --     -44.1   -227.7    -10.8    0         1        top_grt_repair.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -186,7 +187,8 @@ next session, read setup -21.5 ps over 17 endpoints and hold -39.2 ps
 at the fast corner). T42 to T46 start from T40's tree or placed
 database and carry their figures at the end of the global route stage
 (setup at the slow corner, hold under both derate sets); T43 was
-stopped after its clock balance. The earlier runs carry their figures after the
+stopped after its clock balance. T47 is T42 routed in detail
+(extracted, the same kinds of figures). The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and
 T28, whose setup is after the tree's repair at the slow corner.

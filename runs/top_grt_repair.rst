@@ -67,7 +67,7 @@ left are slice 0's result words into the merge's pin-side registers
 (-31.4 ps at the slow corner's derates, slice 0's clock pin at 109.9 ps
 and the pin-side register's at 366.6 ps at the fast corner), which it
 did not buffer. Setup stayed at T40's figure. T42 passed the route gate
-and was routed in detail (section 4).
+and was routed in detail as T47 (below).
 
 T43: the balance of the tree stage (delay cells in front of early
 subtrees, on the slow corner's arrivals) was run again after the global
@@ -120,6 +120,27 @@ worst at slice result words into the merge's pin-side registers, 106
 slew misses. T40's global route had setup -8.5 ps and hold -41.4 ps.
 This stage is the top's global route stage from this record's commit
 on; T46 has not been routed in detail.
+
+T47: T42 routed in detail (the stage of commit 15fc71b, twelve threads,
+beside T46; 129 minutes in the router against T40's 130). It ended with
+the same one marker at the low event memory's pin. Extracted: hold
+-10.8 ps under both derate sets (TNS -493.5 ps; -8.4 ps at the slow
+corner's derates), against T40's -31.8 ps, so hold repaired at global
+route mostly held through the detailed route; the worst are the merge's
+tracker memory's write data. Setup fell to -44.1 ps at the slow corner
+(TNS -227.7 ps; T40: -17.6 ps): T42's repair, with no setup margin, had
+put two HB4xp67 hold buffers (88.5 and 94.3 ps) on the completion
+port's ``cpl_valid`` input path into ``u_completion.u_skid.count[0]``.
+Clock spread 69.4 ps at the slow corner (419.0 to 488.5 ps), 1,385
+slew misses (T40: 1,429), 58,655 cells. T47 was not taken through the
+ECO stage.
+
+====  ==========  ========  ======  ======  =====  =======
+Run   Stage       Markers   Setup   Hold    Slew   Cells
+====  ==========  ========  ======  ======  =====  =======
+T40   routed      1         -17.6   -31.8   1,429  57,215
+T47   routed      1         -44.1   -10.8   1,385  58,655
+====  ==========  ========  ======  ======  =====  =======
 
 4 Not done
 ==========
