@@ -176,7 +176,9 @@ Open, each in `signoff/pending` with its figure:
   one buffer; repeaters on those nets (T45) cut their slew but took the
   insertion over 590 ps, and balancing again at global route (T43) did
   not close the spread. Hold repair at global route (T46, now in the
-  flow) has not yet been routed.
+  flow) has not yet been routed; its forerunner without a setup margin,
+  routed as T47, kept hold at -10.8 ps (T40: -31.8 ps) and lost setup to
+  -44.1 ps through hold buffers on an input port's path.
 - The router's one marker at the low event memory's pin (T33, T38, T40,
   T41).
 - The top's trunk wire below M6 (2,619.3 um on 124 nets in T41): the
