@@ -133,7 +133,10 @@ put two HB4xp67 hold buffers (88.5 and 94.3 ps) on the completion
 port's ``cpl_valid`` input path into ``u_completion.u_skid.count[0]``.
 Clock spread 69.4 ps at the slow corner (419.0 to 488.5 ps), 1,385
 slew misses (T40: 1,429), 58,655 cells. T47 was not taken through the
-ECO stage.
+ECO stage. Its routed picture, ``top_t47_routed.png``, was drawn by
+``flow/sacele_tmu/save_image.py`` from the routed database written out
+as DEF: the four slices in black, the east strip's M7 buses beside the
+east slices.
 
 ====  ==========  ========  ======  ======  =====  =======
 Run   Stage       Markers   Setup   Hold    Slew   Cells
