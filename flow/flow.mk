@@ -278,6 +278,8 @@ $(call content_stamp,$(sacele_tmu_BUILD)/stamps/tree,$(TOP_BACKEND) $(TOP_DIR)/c
   $(TOP_DIR)/balance_clocks.tcl $(TOP_DIR)/place.tcl $(TOP_DIR)/cts.tcl,)
 $(call content_stamp,$(sacele_tmu_BUILD)/stamps/cts,$(TOP_BACKEND) $(TOP_DIR)/cts_repair.tcl $(TOP_HOOKS),)
 $(call content_stamp,$(sacele_tmu_BUILD)/stamps/grt,$(TOP_BACKEND) $(TOP_DIR)/global_route.tcl $(TOP_HOOKS),)
+$(call content_stamp,$(sacele_tmu_BUILD)/stamps/trunk_route,$(TOP_BACKEND) $(FLOW_DIR)/scripts/trunk.tcl \
+  $(TOP_DIR)/trunk_route.tcl $(TOP_HOOKS),)
 $(call content_stamp,$(sacele_tmu_BUILD)/stamps/drt,$(TOP_BACKEND) $(FLOW_DIR)/scripts/detail_route.tcl \
   $(TOP_HOOKS),)
 $(call content_stamp,$(sacele_tmu_BUILD)/stamps/eco,$(TOP_BACKEND) $(TOP_DIR)/eco.tcl $(TOP_HOOKS),)
@@ -294,9 +296,11 @@ TOP_GDS_EMPTY   = $(if $(TOP_SLICE_GDS),fake.*,fake.*|tmu_slice)
 sacele_tmu_FINAL = $(sacele_tmu_BUILD)/final.odb
 sacele_tmu_GDS   = $(sacele_tmu_BUILD)/final.gds
 
-.PHONY: top-cts top-route top-eco top-final top-final-odb top-trunk
+.PHONY: top-cts top-grt top-trunk-route top-route top-eco top-final top-final-odb top-trunk
 
 top-cts: $(sacele_tmu_RESULTS)/4_1_cts.odb
+top-grt: $(sacele_tmu_RESULTS)/5_1_grt.odb
+top-trunk-route: $(sacele_tmu_RESULTS)/5_1_trunk.odb
 top-route: $(sacele_tmu_RESULTS)/5_2_route.odb
 top-eco: $(sacele_tmu_RESULTS)/5_3_eco.odb
 top-final: $(sacele_tmu_FINAL) $(sacele_tmu_GDS)
@@ -314,8 +318,17 @@ $(sacele_tmu_RESULTS)/5_1_grt.odb: $(sacele_tmu_RESULTS)/4_1_cts.odb $(sacele_tm
 	$(sacele_tmu_STAGE) $(TOP_DIR)/global_route.tcl > $(sacele_tmu_BUILD)/logs/5_1_grt.log 2>&1 \
 	  || (tail -20 $(sacele_tmu_BUILD)/logs/5_1_grt.log; exit 1)
 
-$(sacele_tmu_RESULTS)/5_2_route.odb: $(sacele_tmu_RESULTS)/5_1_grt.odb $(sacele_tmu_BUILD)/stamps/drt
-	$(sacele_tmu_STAGE) $(FLOW_DIR)/scripts/detail_route.tcl > $(sacele_tmu_BUILD)/logs/5_2_route.log 2>&1 \
+# The trunk nets that the global route put below the trunk layers take the
+# guides of a route of the trunk alone on those layers (trunk_route.tcl),
+# planned on a throwaway copy and then put in place.
+$(sacele_tmu_RESULTS)/5_1_trunk.odb: $(sacele_tmu_RESULTS)/5_1_grt.odb $(sacele_tmu_BUILD)/stamps/trunk_route
+	export TRUNK_STEP=plan && $(sacele_tmu_STAGE) $(TOP_DIR)/trunk_route.tcl > $(sacele_tmu_BUILD)/logs/5_1_trunk_plan.log 2>&1 \
+	  || (tail -20 $(sacele_tmu_BUILD)/logs/5_1_trunk_plan.log; exit 1)
+	export TRUNK_STEP=apply && $(sacele_tmu_STAGE) $(TOP_DIR)/trunk_route.tcl > $(sacele_tmu_BUILD)/logs/5_1_trunk.log 2>&1 \
+	  || (tail -20 $(sacele_tmu_BUILD)/logs/5_1_trunk.log; exit 1)
+
+$(sacele_tmu_RESULTS)/5_2_route.odb: $(sacele_tmu_RESULTS)/5_1_trunk.odb $(sacele_tmu_BUILD)/stamps/drt
+	export ROUTE_INPUT=5_1_trunk && $(sacele_tmu_STAGE) $(FLOW_DIR)/scripts/detail_route.tcl > $(sacele_tmu_BUILD)/logs/5_2_route.log 2>&1 \
 	  || (tail -20 $(sacele_tmu_BUILD)/logs/5_2_route.log; exit 1)
 
 $(sacele_tmu_RESULTS)/5_3_eco.odb: $(sacele_tmu_RESULTS)/5_2_route.odb $(sacele_tmu_BUILD)/stamps/eco

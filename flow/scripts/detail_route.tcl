@@ -7,14 +7,17 @@ source $::env(PROJECT_ROOT)/flow/scripts/setup.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/checks.tcl
 source $::env(PROJECT_ROOT)/flow/scripts/report_stage.tcl
 
-read_db $results_dir/5_1_grt.odb
+# A level may put a step between the global and the detailed route (the
+# top's trunk guides, 5_1_trunk.odb); its database is then named here.
+set route_input [expr {[info exists ::env(ROUTE_INPUT)] ? $::env(ROUTE_INPUT) : "5_1_grt"}]
+read_db $results_dir/$route_input.odb
 source $::env(PROJECT_ROOT)/flow/$::env(LEVEL)/cts.tcl
 source $::env(PROJECT_ROOT)/flow/$::env(LEVEL)/route.tcl
 set clock_tree_built 1
 read_constraints
 set_routing_layers -signal $signal_layers -clock [join $trunk_layers -]
 
-if { ![grt::have_routes] } { flow_fail "no global route in 5_1_grt.odb" }
+if { ![grt::have_routes] } { flow_fail "no global route in $route_input.odb" }
 
 # ----------------------------------------------------------------------------
 # Detailed route
