@@ -241,6 +241,25 @@ puts "trunk nets given trunk-layer guides: [dict size $trunk_guides]"
 # Detailed route
 # ----------------------------------------------------------------------------
 
+# Every net is routed again in detail on its guides, the touched nets on
+# those of the incremental global route. With the wires of the other nets
+# kept, T54's stage (1,429 touched nets, 747 new buffers, most of them in
+# the east strip) left 901 markers after the router's 64 passes (342
+# shorts and 293 end-of-line keep-outs, 455 of them in one 40 um square of
+# the east strip at x 240 to 280 um, y 120 to 160 um) and took setup from
+# -0.5 to -44.6 ps, where the full route of the same nets from their
+# guides had ended with no marker in 46 minutes. The trunk nets keep their
+# trunk-layer guides (5_1_trunk.odb).
+set rerouted_nets 0
+if { [llength $touched] > 0 || [dict size $trunk_guides] > 0 } {
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } { continue }
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted_nets
+  }
+}
+puts "nets whose wires are routed again: $rerouted_nets"
+
 # With no net touched the routed wires stand as they are. The router can
 # stop on a pin without an access point (DRT-1231) on a net that the edit
 # did not touch. That instance's nets lose their wires too, and the route
@@ -307,6 +326,7 @@ report_stage 5_3_eco
 set out [open $reports_dir/5_3_eco_summary.txt a]
 puts $out [format "%-18s %s" touched_nets [llength $touched]]
 puts $out [format "%-18s %s" trunk_nets_rerouted [dict size $trunk_guides]]
+puts $out [format "%-18s %s" nets_rerouted $rerouted_nets]
 puts $out [format "%-18s %.1f" setup_before_ps $setup_before]
 puts $out [format "%-18s %s" router_markers $drc_markers]
 puts $out [format "%-18s %.1f" setup_after_ps $setup_after]
