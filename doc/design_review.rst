@@ -379,7 +379,10 @@ that covers its fix, or what is still open.
        checks beside the top's flow, and the top's checks beside its
        sign-off run. The 300-minute target is open.
      - T48: no marker after 14 passes, 101 minutes (``runs/top_t48.rst``).
-       A whole ``make signoff`` has not been timed since.
+       ``make signoff`` of commit 919715a (T54, ``runs/top_t54.rst``):
+       the top's detailed route ended with no marker; the run stopped
+       after 161 minutes when the top's ECO stage failed, so its whole
+       time is not measured.
    * - RV-2
      - The top's stock tree spans level nets over 200 um from one BUFx24,
        hangs macro clock buffers far from their memories, and its spread
@@ -388,11 +391,16 @@ that covers its fix, or what is still open.
        follow from it.
      - serious
      - A planned trunk with taps, leaf trees per strip and macro buffers
-       beside their pins (Sacele-TMU specification, section 6.3). Not yet
-       the flow's tree stage.
+       beside their pins (Sacele-TMU specification, section 6.3). The
+       flow's tree stage since commit 8570968; since commit 08d7f37 the
+       trunk nets that stray below M6 at global route take the guides of
+       a route of the trunk alone on M6 and M7.
      - Trial 8 of ``runs/top_clock_trunk.rst`` at global route (spread
        38.2 ps, clock pins 26.8 ps). T43, T45 and T49 tried the stock
-       tree and missed.
+       tree and missed. T54 routed: spread 57.2 ps, latest register
+       514.2 ps, clock pins 27.4 ps at the slow corner, 2,320 um of
+       trunk wire below M6; T55 with the trunk guides: 279.5 um (zero
+       not met). No trunk tree has reached sign-off.
    * - RV-3
      - Slice 1's result words from the merge's pin-side registers to its
        receive queue miss setup (-21.5 ps at sign-off on T41).
@@ -412,8 +420,11 @@ that covers its fix, or what is still open.
        a database when setup, hold or slew are worse. Clock nets are not
        yet kept as routed.
      - T50 repeats the failing case (the stage before the comparison:
-       setup -4.9 to -64.3 ps after its route). The comparison has not
-       yet run.
+       setup -4.9 to -64.3 ps after its route). The comparison failed
+       T54's stage (setup -0.5 to -44.6 ps, 901 markers with the
+       untouched wires kept). Since commit c6ae5ed the stage routes every
+       net again: T55 ended with no marker and hold met at the fast
+       corner, and still failed on setup (-6.7 to -44.0 ps).
    * - RV-5
      - At the fast corner a slice's internal latency shrinks more than
        the top's branch to the merge's pin-side registers (slice 0's pin
@@ -455,4 +466,4 @@ that covers its fix, or what is still open.
        and the slice's sign-off run compares them with its rebuilt
        views.
      - ``make handoff-check`` (passes at the three corners on R15's
-       views). No top run has read them yet.
+       views). T51 to T56 read them; none has reached sign-off.

@@ -104,6 +104,9 @@ T50  sacele_tmu  305.316 x 396.900  59,029  8,728.4   --     -64.3   -1,075.2  -
 T51  sacele_tmu  305.316 x 396.900  --      --        59.7%  -52.5   --        -36.4    0         not run  top_t51.rst
 T52  sacele_tmu  305.316 x 396.900  --      --        59.7%  +11.1   0         -7.2     0         not run  top_t51.rst
 T53  sacele_tmu  305.316 x 396.900  58,041  8,607.1   59.7%  -0.4    -0.4      -14.5    0         0        top_t51.rst
+T54  sacele_tmu  305.316 x 396.900  58,022  8,604.7   59.7%  -0.5    -0.5      -14.4    0         0        top_t54.rst
+T55  sacele_tmu  305.316 x 396.900  58,022  8,604.7   59.7%  -6.7    -10.3     -14.9    0         0        top_t54.rst
+T56  sacele_tmu  305.316 x 396.900  61,324  8,898.0   59.7%  -30.5   -58.5     -14.8    0         0        top_t54.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -200,6 +203,7 @@ fast corner's derates alone, as sign-off reads it), and T49 a trial tree
 stage on T48's placement, at the end of its global route stage (hold is
 the last line of that stage's repair under the fast corner's derates).
 T50 is T48 after the ECO stage of commit 5e4a330 (extracted). T51 (stock tree, commit 6908c36), T52 (the planned trunk on T51's placement) and T53 (commit 8570968, the trunk as the tree stage, from synthesis) carry their figures at the end of the global route stage, T53 at the end of its detailed route (extracted), setup and hold at the slow corner's derates.
+T54 is the top of ``make signoff`` of commit 919715a from a clean checkout, T55 its global route taken through the trunk guide step of commit 08d7f37 and routed on four threads, and T56 its tree-repaired database taken through a global route with a 20% slew margin (not merged) and routed on six threads; each carries its figures at the end of its detailed route (extracted), setup and hold at the slow corner's derates, utilization at placement. T54's and T55's ECO stages failed on setup (-44.6 and -44.0 ps; ``top_t54.rst``, sections 4 and 6).
 The trials of a planned clock trunk are in ``top_clock_trunk.rst``. The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and

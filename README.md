@@ -86,6 +86,25 @@ result words missed the wire budget (specification, section 8.4;
 `make wire-budget`) on T41; with the trunk they meet setup at global
 route, not yet measured routed.
 
+`make signoff` of commit 919715a from a clean checkout (twelve threads,
+T54, `runs/top_t54.rst`) ran 161 minutes and stopped in the top's ECO
+stage: the slice signed off again (SIGNOFF PASS, 30 passed; its trunk
+report still fails at 76.85 um below M5), the top routed in detail with
+no marker (setup -0.5 ps, hold -14.4 ps at the slow corner, core_clk
+457.0 to 514.2 ps, 2,320 um of trunk wire below M6), and the ECO
+stage failed on setup (-44.6 ps, 901 router markers), so the top's GDS,
+sign-off run and checks did not run. Two flow changes followed, each
+run on T54's databases outside `make signoff`: commit 08d7f37 gives the
+trunk nets that the global route put below M6 the guides of a route of
+the trunk alone on M6 and M7 (T55: 279.5 um of trunk wire below M6,
+against zero), and commit c6ae5ed has the ECO stage route every net
+again from its guides (T55: no marker, hold +3.8 ps at the fast corner,
+389 slew misses), which still fails on setup (-44.0 ps on slice 1's
+result words, whose launch and capture clocks are timed under the late
+and early derates over branches that share only about 120 ps). The
+sign-off figures in the table below therefore remain T41's, and no
+`make signoff` of the current commit has been run.
+
 The RTL proposed for freeze is that of commit e74c2d6, which gave the core
 reset a distribution register for each region of the die; the slice's RTL
 is unchanged since 27d7c0b. The outlines proposed with it are in the
