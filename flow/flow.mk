@@ -282,7 +282,8 @@ $(call content_stamp,$(sacele_tmu_BUILD)/stamps/trunk_route,$(TOP_BACKEND) $(FLO
   $(TOP_DIR)/trunk_route.tcl $(TOP_HOOKS),)
 $(call content_stamp,$(sacele_tmu_BUILD)/stamps/drt,$(TOP_BACKEND) $(FLOW_DIR)/scripts/detail_route.tcl \
   $(TOP_HOOKS),)
-$(call content_stamp,$(sacele_tmu_BUILD)/stamps/eco,$(TOP_BACKEND) $(TOP_DIR)/eco.tcl $(TOP_HOOKS),)
+$(call content_stamp,$(sacele_tmu_BUILD)/stamps/eco,$(TOP_BACKEND) $(TOP_DIR)/eco.tcl $(TOP_DIR)/eco_swap.tcl \
+  $(TOP_HOOKS),)
 $(call content_stamp,$(sacele_tmu_BUILD)/stamps/final,$(TOP_BACKEND) $(FLOW_DIR)/scripts/final.tcl \
   $(TOP_DIR)/save_image.py,)
 
@@ -334,6 +335,8 @@ $(sacele_tmu_RESULTS)/5_2_route.odb: $(sacele_tmu_RESULTS)/5_1_trunk.odb $(sacel
 $(sacele_tmu_RESULTS)/5_3_eco.odb: $(sacele_tmu_RESULTS)/5_2_route.odb $(sacele_tmu_BUILD)/stamps/eco
 	$(sacele_tmu_STAGE) $(TOP_DIR)/eco.tcl > $(sacele_tmu_BUILD)/logs/5_3_eco.log 2>&1 \
 	  || (tail -20 $(sacele_tmu_BUILD)/logs/5_3_eco.log; exit 1)
+	$(sacele_tmu_STAGE) $(TOP_DIR)/eco_swap.tcl > $(sacele_tmu_BUILD)/logs/5_3_eco_swap.log 2>&1 \
+	  || (tail -20 $(sacele_tmu_BUILD)/logs/5_3_eco_swap.log; exit 1)
 
 # Fill, final database, DEF, netlists and SPEF per corner
 $(sacele_tmu_FINAL): $(sacele_tmu_RESULTS)/5_3_eco.odb $(sacele_tmu_RESULTS)/1_2_yosys.v \

@@ -315,6 +315,60 @@ write_stage 5_3_eco
 # ----------------------------------------------------------------------------
 
 extract_routed $results_dir/5_3_eco.spef
+
+# ----------------------------------------------------------------------------
+# Setup on the routed parasitics by Vt swap
+# ----------------------------------------------------------------------------
+
+# The detailed route can lengthen the long result words again after the
+# repair (T55: slice 1's words from +9.3 ps before the stage to -44.0 ps
+# after its route, through two slew buffers that the stage put on them).
+# On the extracted parasitics, every LVT buffer and inverter on the data
+# path of an endpoint below the setup margin is swapped for its SLVT
+# twin. The twins' abstracts differ only in their Vt implant layers, so
+# every wire stays as routed and the extracted parasitics still hold. On
+# T55's routed result one round swapped 98 cells and took setup from
+# -44.0 to +5.2 ps with hold unchanged (the ECO stage's rejected
+# database, read with its SPEF).
+proc routed_vt_swap {margin_ps} {
+  set swapped 0
+  for {set round 0} {$round < 20} {incr round} {
+    set done 0
+    foreach path_end [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100 \
+                        -endpoint_path_count 1 -slack_max [expr {$margin_ps * 1e-12}]] {
+      foreach point [get_property $path_end points] {
+        set cell [get_cells -quiet -of_objects [get_property $point pin]]
+        if { $cell eq "" } { continue }
+        set master [get_property $cell ref_name]
+        if { ![regexp {^(BUF|INV)[^_]*_ASAP7_75t_L$} $master] } { continue }
+        set twin [string map {_75t_L _75t_SL} $master]
+        if { [llength [get_lib_cells -quiet */$twin]] == 0 } { continue }
+        replace_cell $cell $twin
+        lappend ::vt_swaps [list [get_full_name $cell] $master $twin]
+        incr swapped
+        incr done
+      }
+    }
+    if { $done == 0 } { break }
+  }
+  return $swapped
+}
+set ::vt_swaps {}
+set_derate_role slow
+set setup_routed [expr {[sta::worst_slack_cmd max] * 1e12}]
+set vt_swapped 0
+if { $setup_routed < $eco_setup_margin } {
+  set vt_swapped [routed_vt_swap $eco_setup_margin]
+  puts [format "setup on the routed parasitics %.1f ps; buffers and inverters swapped to SLVT: %d" \
+    $setup_routed $vt_swapped]
+}
+# The database was saved before the extraction, which replaces the
+# router's patches, so the swaps are written out and put into the saved
+# database by eco_swap.tcl, which follows this stage in its rule.
+set out [open $results_dir/5_3_vt_swap.txt w]
+foreach swap $::vt_swaps { puts $out $swap }
+close $out
+
 set_derate_role slow
 lassign [report_stage 5_3_eco_slow] setup_after
 set slew_after [regexp -all -line {\(VIOLATED\)} [exec cat $reports_dir/5_3_eco_slow_electrical.rpt]]
@@ -327,6 +381,8 @@ set out [open $reports_dir/5_3_eco_summary.txt a]
 puts $out [format "%-18s %s" touched_nets [llength $touched]]
 puts $out [format "%-18s %s" trunk_nets_rerouted [dict size $trunk_guides]]
 puts $out [format "%-18s %s" nets_rerouted $rerouted_nets]
+puts $out [format "%-18s %.1f" setup_routed_ps $setup_routed]
+puts $out [format "%-18s %s" vt_swapped $vt_swapped]
 puts $out [format "%-18s %.1f" setup_before_ps $setup_before]
 puts $out [format "%-18s %s" router_markers $drc_markers]
 puts $out [format "%-18s %.1f" setup_after_ps $setup_after]
