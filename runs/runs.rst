@@ -107,6 +107,7 @@ T53  sacele_tmu  305.316 x 396.900  58,041  8,607.1   59.7%  -0.4    -0.4      -
 T54  sacele_tmu  305.316 x 396.900  58,022  8,604.7   59.7%  -0.5    -0.5      -14.4    0         0        top_t54.rst
 T55  sacele_tmu  305.316 x 396.900  58,022  8,604.7   59.7%  -6.7    -10.3     -14.9    0         0        top_t54.rst
 T56  sacele_tmu  305.316 x 396.900  61,324  8,898.0   59.7%  -30.5   -58.5     -14.8    0         0        top_t54.rst
+T57  sacele_tmu  305.316 x 396.900  58,750  8,669.9   59.7%  +5.2    0         -12.7    0         0        top_t54.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -203,7 +204,7 @@ fast corner's derates alone, as sign-off reads it), and T49 a trial tree
 stage on T48's placement, at the end of its global route stage (hold is
 the last line of that stage's repair under the fast corner's derates).
 T50 is T48 after the ECO stage of commit 5e4a330 (extracted). T51 (stock tree, commit 6908c36), T52 (the planned trunk on T51's placement) and T53 (commit 8570968, the trunk as the tree stage, from synthesis) carry their figures at the end of the global route stage, T53 at the end of its detailed route (extracted), setup and hold at the slow corner's derates.
-T54 is the top of ``make signoff`` of commit 919715a from a clean checkout, T55 its global route taken through the trunk guide step of commit 08d7f37 and routed on four threads, and T56 its tree-repaired database taken through a global route with a 20% slew margin (not merged) and routed on six threads; each carries its figures at the end of its detailed route (extracted), setup and hold at the slow corner's derates, utilization at placement. T54's and T55's ECO stages failed on setup (-44.6 and -44.0 ps; ``top_t54.rst``, sections 4 and 6).
+T54 is the top of ``make signoff`` of commit 919715a from a clean checkout, T55 its global route taken through the trunk guide step of commit 08d7f37 and routed on four threads, and T56 its tree-repaired database taken through a global route with a 20% slew margin (not merged) and routed on six threads; each carries its figures at the end of its detailed route (extracted), setup and hold at the slow corner's derates, utilization at placement. T54's and T55's ECO stages failed on setup (-44.6 and -44.0 ps; ``top_t54.rst``, sections 4 and 6). T57 is T55 through the ECO stage of commit 23b2dd5 (Vt swap on routed parasitics) and the final stage, with the final stage's figures.
 The trials of a planned clock trunk are in ``top_clock_trunk.rst``. The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and

@@ -272,16 +272,77 @@ whose first 161 ps after the register are five small wire repeaters
 flow; the ECO stage repairs slew on routed parasitics instead (T55:
 1,381 to 389).
 
-8 Not done
+8 Setup on routed parasitics by Vt swap (T57)
+=============================================
+
+The path that failed T55's ECO stage had +9.3 ps before the stage
+(T55's routed parasitics); the stage's slew repair put two small
+buffers (a BUFx4f and a BUFx3) on its long wire, and once routed they
+cost about 50 ps. Read with the SPEF of the rejected database, swapping
+the LVT buffers and inverters on the data paths of the failing
+endpoints for their SLVT twins (98 cells, one round) took setup from
+-44.0 to +5.2 ps with hold unchanged. The twins' abstracts in the
+kit's LEF differ only in the Vt implant layers (LVTN and LVTP against
+SLVTN and SLVTP), so the wires stay as routed and the extracted
+parasitics hold. A stock ``repair_timing -setup -sequence vt_swap`` on
+the same database stopped with a segmentation fault, so the swap is the
+stage's own loop over the failing paths. Commit 23b2dd5 adds it to the
+ECO stage after its extraction: ``eco.tcl`` swaps in its session, times
+and compares, and lists the swaps; ``eco_swap.tcl`` puts them into the
+database saved before the extraction (the extraction replaces the
+router's patches), and fails on a listed cell that is not of the listed
+master (seen once, by applying a list twice to one database).
+
+T57 is the ECO stage of commit 23b2dd5 run on T55's routed database
+(twelve threads, 47 minutes), then the final stage and the GDS merge
+with the slice of T54 (7 minutes)::
+
+  touched_nets       1398
+  nets_rerouted      58558
+  setup_routed_ps    -44.0
+  vt_swapped         98
+  setup_before_ps    -6.7
+  router_markers     0
+  setup_after_ps     7.6
+  hold_fast_before_ps -8.5
+  hold_fast_after_ps 3.8
+  slew_misses        1381 to 388
+
+The stage passed its comparison, the first top ECO stage to do so. The
+final stage's own reports (per-corner SPEF) read setup +5.2 ps at the
+slow corner, hold -12.7 ps at the slow corner and -6.6 ps at the fast
+corner, and 388 slew misses. The fast-corner hold that the ECO stage
+printed (+3.8 ps) and the final stage's (-6.6 ps) differ by 10 ps on the
+same wires; the cause was not looked for.
+
+The project's checks on T57's final database, run from a clean clone of
+commit 23b2dd5 whose build folder is T57's:
+
+==========================  ==========================================
+Check                       Result
+==========================  ==========================================
+routed targets (top)        pass, 7 of 7: core_clk 501.9 to
+                            559.2 ps (skew 57.3 ps, insertion 559.2
+                            ps), fabric_clk 75.5 to 77.9 ps, hold
+                            buffers 2.6% of cell area, SLVT 4.4% of
+                            cells, channels 9.97 and 9.99 um
+trunk report (top)          fails: 300.45 um below M6 (T55 before the
+                            ECO stage's full reroute: 279.49 um)
+==========================  ==========================================
+
+The routed picture of T57 (``top_t57_final.png``, the final stage's DEF
+with the slices as abstracts):
+
+.. image:: top_t57_final.png
+
+9 Not done
 ==========
 
-No top of this record reached the final stage, a GDS, the top's
-sign-off run, flat timing or the routed targets script, so the top's
-skew, insertion, clock slew at the typical corner, hold at the fast
-corner on sign-off's parasitics and the hand-off views are not measured
-on the trunk tree by the project's checks or by sign-off. T55 and T56
-were not run from a clean checkout, and T56's ECO stage was not run. No
-``make signoff`` of commits 08d7f37 or c6ae5ed has been run. The trunk
+Only T57 reached the final stage and a GDS. T55, T56 and T57 were not
+run from a clean checkout, and T56's ECO stage was not run. No ``make
+signoff`` of commits 08d7f37, c6ae5ed or 23b2dd5 has been run, so the
+300-minute target is not measured with the trunk, the trunk guides and
+the ECO stage's full reroute. The trunk
 was not balanced again on routed parasitics, the merge's pin-side
 registers and receive queue were not put on one tap, and the trunk's
 non-default rule stays off.

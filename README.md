@@ -103,7 +103,14 @@ again from its guides (T55: no marker, hold +3.8 ps at the fast corner,
 result words, whose launch and capture clocks are timed under the late
 and early derates over branches that share only about 120 ps). The
 sign-off figures in the table below therefore remain T41's, and no
-`make signoff` of the current commit has been run.
+`make signoff` of the current commit has been run. Commit 23b2dd5 then
+has the ECO stage swap LVT buffers and inverters on failing setup paths
+for their SLVT twins on the routed parasitics (same footprints and
+pins, so no wire changes); on T55's routed database that stage (T57)
+passed for the first time: no marker, setup +7.6 ps at the slow corner
+(final stage: +5.2 ps), 388 slew misses, and the routed targets script
+on its final database passes all seven targets (core_clk skew 57.3 ps,
+insertion 559.2 ps); its trunk report reads 300.45 um below M6.
 
 The RTL proposed for freeze is that of commit e74c2d6, which gave the core
 reset a distribution register for each region of the die; the slice's RTL
