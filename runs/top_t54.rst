@@ -328,6 +328,20 @@ routed targets (top)        pass, 7 of 7: core_clk 501.9 to
                             cells, channels 9.97 and 9.99 um
 trunk report (top)          fails: 300.45 um below M6 (T55 before the
                             ECO stage's full reroute: 279.49 um)
+wire budget                 fails: 1 of 86 die-crossing buses over
+                            the 727.0 ps budget, slice 1's results to
+                            the receive queue, 750.1 ps of wire over
+                            447 um (margin -33.0 ps; T41: -38.3 ps)
+flat timing                 fails in both modes (T57 with T54's slice):
+                            setup -3.5 ps at the slow corner in the
+                            functional mode (output
+                            ports ``res_data``), hold -8.9 ps slow and
+                            -15.1 ps fast (``u_merge.u_output.count[1]``
+                            from the ``res_ready`` input, and scan hops),
+                            core_clk over both levels' registers 442.5
+                            to 559.2 ps (skew 116.7 ps against 100, the
+                            earliest in slice 3's lookup); T41: setup
+                            -21.5 ps, hold -39.2 ps, skew 152.7 ps
 ==========================  ==========================================
 
 The routed picture of T57 (``top_t57_final.png``, the final stage's DEF
