@@ -309,11 +309,12 @@ with the slice of T54 (7 minutes)::
   slew_misses        1381 to 388
 
 The stage passed its comparison, the first top ECO stage to do so. The
-final stage's own reports (per-corner SPEF) read setup +5.2 ps at the
-slow corner, hold -12.7 ps at the slow corner and -6.6 ps at the fast
-corner, and 388 slew misses. The fast-corner hold that the ECO stage
-printed (+3.8 ps) and the final stage's (-6.6 ps) differ by 10 ps on the
-same wires; the cause was not looked for.
+final stage's own reports read setup +5.2 ps at the slow corner, hold
+-12.7 ps at the slow corner and -6.6 ps at the fast corner, and 388 slew
+misses. Sign-off (below) reads the ECO stage's figures to the tenth of a
+ps (setup +7.6 ps at the slow corner, hold +3.8 ps at the fast corner),
+so it is the final stage's report that differs; the cause was not looked
+for.
 
 The project's checks on T57's final database, run from a clean clone of
 commit 23b2dd5 whose build folder is T57's:
@@ -349,10 +350,69 @@ with the slices as abstracts):
 
 .. image:: top_t57_final.png
 
-9 Not done
-==========
+9 Sign-off run of T57
+=====================
 
-Only T57 reached the final stage and a GDS. T55, T56 and T57 were not
+``signoff run -j 12 signoff/sacele_tmu.toml`` ran on T57's final
+database from a clean clone of commit 23b2dd5 whose build folder held
+T57 and T54's slice, in 47 minutes. It ended::
+
+  SIGNOFF FAIL sacele_tmu (not signed off): 23 passed; failed: routing,
+    clocks, levels, faults; open: slack, electrical, record
+
+=====================  ====================================================
+Check                  Result
+=====================  ====================================================
+slack                  setup met at every corner and mode (+7.6 ps at the
+                       slow corner, +151.8 typical, +206.4 fast); hold met
+                       at the typical (+13.7 ps) and fast corners (+3.8
+                       ps), and missed at the slow corner by 8.9 ps on 5
+                       of 20,442 endpoints (the service arbiter's
+                       ``channel_data`` into ``svc_data``), which the ECO
+                       stage's hold repair, judged under the fast
+                       corner's derates alone, does not see
+electrical             388 pins over the slew limit at the slow corner, 23
+                       typical, 17 fast (worst 222.6 ps at ``_32284_/B2``)
+clocks                 every item passes (clock skew 53.9 ps); the check
+                       fails only because the pending row for it is no
+                       longer needed
+routing                every item passes, the router's checker run afresh
+                       finds no marker; fails only on its pending row, as
+                       above
+levels                 failed because the run looked for the slice's own
+                       sign-off run under this build folder, where it was
+                       not; run again alone with T54's slice run in place
+                       (``--only levels``) it passed
+faults                 the fault ``top_clock_buffer`` could not be
+                       planted: its script looked for the stock tree's
+                       buffer names (next paragraph)
+drc, lvs, grid, ir     pass; static IR drop 1.71%
+equiv, gatesim, bench  pass, with crossings, structure, power, parasitics,
+                       corners, sdc, constrained, exceptions, macros,
+                       placement, size, goals
+=====================  ====================================================
+
+The fault ``top_clock_buffer`` now also finds the planned trunk's
+buffers (``clktrunk``, ``clksplit``, ``clktap``) and takes the one that
+drives the most tree cells down to the smallest delay cell
+(``HB1xp67``): on T55's routed database the routed targets script read
+skew 59.6 ps and passed before the fault, and after it failed with skew
+187.7 ps and insertion 691.8 ps. Taken to the smallest buffer of its
+flavour (BUFx2), as the fault had done on the stock tree, the north tap
+came only 26 ps later (skew 85.6 ps) and the script still passed.
+
+The electrical misses split by their drivers: 219 buffers, 160 scan
+registers (``SDFHx1``, the only scan flop, driving three or four loads
+with the next register's scan input among them, mostly 90 to 92 ps, in
+the serializer banks and the register port), 4 inverters, 4 gates and
+one slice pin. Swapping the buffer and inverter drivers for their SLVT
+twins on T57's final parasitics, as the ECO stage does for setup, left
+244 of the 388 (a trial read of the database, not a flow stage).
+
+10 Not done
+===========
+
+Only T57 reached the final stage, a GDS and a sign-off run. T55, T56 and T57 were not
 run from a clean checkout, and T56's ECO stage was not run. No ``make
 signoff`` of commits 08d7f37, c6ae5ed or 23b2dd5 has been run, so the
 300-minute target is not measured with the trunk, the trunk guides and

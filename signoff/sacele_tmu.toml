@@ -147,8 +147,8 @@ command = "python3 scripts/check_targets.py sacele_tmu build/sacele_tmu/results/
 says    = "FAIL  slice_channels"
 needs   = ["build/sacele_tmu/results/3_2_place.odb"]
 
-# The final database misses the skew target without a fault, so this one is
-# planted in the database of the detailed route, where every target passes.
+# Planted in the database of the detailed route, where every target
+# passes with the planned trunk (T55), as on the final database (T57).
 [[fault]]
 name    = "top_clock_buffer"
 build   = "openroad -exit -no_init -threads 1 tests/cases/faults/top_clock_buffer.tcl"
