@@ -400,6 +400,8 @@ skew 59.6 ps and passed before the fault, and after it failed with skew
 187.7 ps and insertion 691.8 ps. Taken to the smallest buffer of its
 flavour (BUFx2), as the fault had done on the stock tree, the north tap
 came only 26 ps later (skew 85.6 ps) and the script still passed.
+The faults group, run alone from a clean clone of commit 8c5674c on
+T57's build folder (``--only faults``), then passed 4 of 4.
 
 The electrical misses split by their drivers: 219 buffers, 160 scan
 registers (``SDFHx1``, the only scan flop, driving three or four loads

@@ -110,7 +110,20 @@ pins, so no wire changes); on T55's routed database that stage (T57)
 passed for the first time: no marker, setup +7.6 ps at the slow corner
 (final stage: +5.2 ps), 388 slew misses, and the routed targets script
 on its final database passes all seven targets (core_clk skew 57.3 ps,
-insertion 559.2 ps); its trunk report reads 300.45 um below M6.
+insertion 559.2 ps); its trunk report reads 300.45 um below M6. The
+sign-off run of T57, from a clean clone of commit 23b2dd5 with T57's
+build folder (`runs/top_t54.rst`, section 9), ended in SIGNOFF FAIL with
+23 checks passed: setup met at every corner, hold met at the typical
+and fast corners but -8.9 ps at the slow corner, 388 slew misses, the
+routing and clocks checks clean (their pending rows are now removed),
+DRC, LVS and IR drop (1.71%) passing, and the levels and faults checks
+failing on how the build was assembled and on a fault script that did
+not know the trunk's buffers (both pass when run again alone, the
+latter after its fix in commit 8c5674c). T57 is not a `make signoff` of
+one commit: its stages up to the global route are those of commit
+919715a, then the trunk guide step, a four-thread detailed route and
+the ECO stage of commit 23b2dd5. The table's top rows name T57 where it
+is the latest figure.
 
 The RTL proposed for freeze is that of commit e74c2d6, which gave the core
 reset a distribution register for each region of the die; the slice's RTL
@@ -153,12 +166,12 @@ through a macro or a slice view is an estimate.
 | Slice DRC, LVS, router check | clean | pass (DRC deck, LVS, the router's checker run afresh) | R14 sign-off |
 | Slice slew | 90 ps | pass (R11 had 6 clock leaf buffer inputs up to 104.1 ps, before wide leaf nets were split) | R14 |
 | Slice static IR drop | 0.5% | 0.47% | R14 sign-off |
-| Top setup, slow corner with derates | within 48 ps of 960 ps at placement; met at sign-off | +2.6 ps at placement (T32); **-21.5 ps** at sign-off (17 endpoints, slice 1's result words into the merge; T39 without an ECO stage: -40.8 ps), output setup met | T32, T41 (open) |
-| Top hold, fast corner with derates | met at sign-off | **-39.2 ps** at sign-off (146 endpoints, scan hops into serializer bank 2), after an ECO stage that had met it before its detailed route (+5.0 ps); T39 without one: -21.3 ps (172) | T41, T39 (open) |
-| Top routing | no overflow, clean detailed route | no overflow at global route; 1 router marker after detailed routing in T33 to T47 (M4 spacing at an event memory pin); sign-off's routing check on T41 finds that **1 marker**; with the event memories 0.48 um apart, 0 markers (T48, not yet through sign-off); DRC deck and LVS pass at sign-off | T41, T48 |
-| Top slew | 90 ps | **256 pins** over at the slow corner at sign-off (worst 189.9 ps at two macro clock buffers' inputs), after the ECO stage's repair (T39 without it: 1,484, worst 417.2 ps) | T41 (open) |
-| Top static IR drop | 2.5% | 2.15% at sign-off (static, fed at the 14 M9 pin shapes of each supply) | T41 |
-| Flat timing across the hierarchy | met | **setup -21.5 ps** (functional mode), **hold -39.2 ps** fast, -16.1 ps slow, **core_clk skew 152.7 ps** over both levels' registers (T39: 87.1 ps), both modes | T41 (open) |
+| Top setup, slow corner with derates | within 48 ps of 960 ps at placement; met at sign-off | +2.6 ps at placement (T32); +7.6 ps at sign-off on T57 (assembled outside `make signoff`, see below); -21.5 ps at sign-off on T41 | T32, T57, T41 |
+| Top hold, fast corner with derates | met at sign-off | +3.8 ps fast and +13.7 ps typical at sign-off on T57, but **-8.9 ps at the slow corner** (5 endpoints, the service arbiter); T41: -39.2 ps fast | T57, T41 (open) |
+| Top routing | no overflow, clean detailed route | no overflow at global route; no marker after the detailed route (T48, T53 to T57) and after the ECO stage's full reroute (T57); sign-off's routing check, DRC deck and LVS pass on T57 (T41: 1 marker) | T57 |
+| Top slew | 90 ps | **388 pins** over at the slow corner at sign-off on T57 (23 typical, 17 fast; worst 222.6 ps), after the ECO stage's repair (1,381 before it); T41: 256 | T57 (open) |
+| Top static IR drop | 2.5% | 1.71% at sign-off on T57 (T41: 2.15%; static, fed at the 14 M9 pin shapes of each supply) | T57, T41 |
+| Flat timing across the hierarchy | met | on T57 with T54's slice: **setup -3.5 ps** (functional mode, `res_data` outputs), **hold -8.9 ps** slow and **-15.1 ps** fast, **core_clk skew 116.7 ps** over both levels' registers; T41: -21.5 ps, -39.2 ps, 152.7 ps | T57, T41 (open) |
 | Slice utilization | 56% | 54.5% placed, 57.2% routed (target scripts: 56% within 1.5) | R14 |
 | Slice outline | 2:1 | 172.26 x 86.13 um (2.000) | R13 |
 | Top outline | 1.3:1 | 396.90 x 305.316 um (1.300) | T30 |
