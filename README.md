@@ -28,8 +28,11 @@ twelve threads, with the same figures.
 Its trunk wire below M5 (76.9 um in R14 and R15, against zero) is the project's
 own check and stays open.
 
-The top's latest sign-off run is of T41, the top of `make signoff` of
-commit 15fc71b from a clean checkout (slice R15), after its ECO stage;
+The top's latest sign-off run is of T57 (a top assembled from the
+stages of commits 919715a and 23b2dd5 outside `make signoff`; SIGNOFF
+FAIL, 23 passed; see the paragraphs on T54 to T57 below). The latest
+sign-off run of a top from one `make signoff` is of T41, the top of
+`make signoff` of commit 15fc71b from a clean checkout (slice R15), after its ECO stage;
 the run's last steps (the top's sign-off run and the project's checks)
 were made in its kept build folder in a second session
 (`runs/release.rst`, section 5). It ended in SIGNOFF OPEN (not signed
