@@ -59,10 +59,11 @@ set setup_before [expr {[sta::worst_slack_cmd max] * 1e12}]
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $reports_dir/5_3_eco_before_electrical.rpt
 set slew_before [regexp -all -line {\(VIOLATED\)} [exec cat $reports_dir/5_3_eco_before_electrical.rpt]]
+set hold_slow_before [expr {[sta::worst_slack_cmd min] * 1e12}]
 set_derate_role fast
 set hold_before [expr {[sta::worst_slack_cmd min] * 1e12}]
-puts [format "before the ECO: setup %.1f ps (slow), hold %.1f ps (fast), %d slew misses" \
-  $setup_before $hold_before $slew_before]
+puts [format "before the ECO: setup %.1f ps (slow), hold %.1f ps (fast), %.1f ps (slow), %d slew misses" \
+  $setup_before $hold_before $hold_slow_before $slew_before]
 
 # ----------------------------------------------------------------------------
 # Edit
@@ -169,6 +170,19 @@ set hold_fast [expr {[sta::worst_slack_cmd min] * 1e12}]
 if { $hold_repair && $eco_hold_repair && $hold_fast < $eco_hold_margin } {
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_hold_setup_margin
+  set_dont_use [get_lib_cells $hold_cells]
+}
+# Hold at the slow corner is then repaired under that corner's own
+# derates, with the setup margin of the setup repair, since those derates
+# hold the ageing derate. Repaired at the fast corner alone, T57 met hold
+# there at sign-off (+3.8 ps) and missed it at the slow corner (-8.9 ps on
+# 5 endpoints of the service arbiter), where the clock's early derate is
+# milder.
+set_derate_role slow
+set hold_slow [expr {[sta::worst_slack_cmd min] * 1e12}]
+if { $hold_repair && $eco_hold_repair && $hold_slow < $eco_hold_margin } {
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   set_dont_use [get_lib_cells $hold_cells]
 }
 
@@ -372,6 +386,7 @@ close $out
 set_derate_role slow
 lassign [report_stage 5_3_eco_slow] setup_after
 set slew_after [regexp -all -line {\(VIOLATED\)} [exec cat $reports_dir/5_3_eco_slow_electrical.rpt]]
+set hold_slow_after [expr {[sta::worst_slack_cmd min] * 1e12}]
 set_derate_role fast
 set hold_after [expr {[sta::worst_slack_cmd min] * 1e12}]
 set_derate_role both
@@ -388,6 +403,8 @@ puts $out [format "%-18s %s" router_markers $drc_markers]
 puts $out [format "%-18s %.1f" setup_after_ps $setup_after]
 puts $out [format "%-18s %.1f" hold_fast_before_ps $hold_before]
 puts $out [format "%-18s %.1f" hold_fast_after_ps $hold_after]
+puts $out [format "%-18s %.1f" hold_slow_before_ps $hold_slow_before]
+puts $out [format "%-18s %.1f" hold_slow_after_ps $hold_slow_after]
 puts $out [format "%-18s %d to %d" slew_misses $slew_before $slew_after]
 close $out
 
@@ -404,6 +421,9 @@ if { $setup_after < $setup_before - 0.05 } {
 }
 if { $hold_after < $hold_before - 0.05 } {
   lappend worse [format "hold %.1f to %.1f ps at the fast corner" $hold_before $hold_after]
+}
+if { $hold_slow_after < $hold_slow_before - 0.05 } {
+  lappend worse [format "hold %.1f to %.1f ps at the slow corner" $hold_slow_before $hold_slow_after]
 }
 if { $slew_after > $slew_before } {
   lappend worse "slew misses $slew_before to $slew_after"
