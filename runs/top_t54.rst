@@ -411,10 +411,47 @@ one slice pin. Swapping the buffer and inverter drivers for their SLVT
 twins on T57's final parasitics, as the ECO stage does for setup, left
 244 of the 388 (a trial read of the database, not a flow stage).
 
-10 Not done
+10 Hold at the slow corner in the ECO stage (T58)
+================================================
+
+T57's sign-off missed hold only at the slow corner, which the ECO stage
+had not repaired: its hold repair ran under the fast corner's derates
+alone. Commit 9c98c16 repairs hold a second time under the slow
+corner's own derates (with the setup repair's margin), reports both
+corners' hold, and fails when either is worse. Run on T55's routed
+database (T58, twelve threads, 33 minutes)::
+
+  touched_nets       1764
+  nets_rerouted      58375
+  setup_routed_ps    -47.9
+  vt_swapped         89
+  setup_before_ps    -6.7
+  router_markers     0
+  setup_after_ps     0.1
+  hold_fast_before_ps -8.5
+  hold_fast_after_ps 4.2
+  hold_slow_before_ps -14.9
+  hold_slow_after_ps 0.8
+  slew_misses        1381 to 316
+
+The slow-corner repair added 183 hold buffers (2,381 in all, 2.8% of
+cell area). T58 then went through the final stage (7 minutes) and a
+sign-off run limited to the slack, electrical, clocks and routing
+checks (``--only``, so no sign-off verdict), from a clean clone of
+commit 9c98c16 on T58's build folder. The slack check passed every item
+in both modes: setup +0.1 ps at the slow corner and +204.3 ps at the
+fast, hold +13.0 ps at the slow corner and +4.2 ps at the fast (worst
+slacks in its reports); its one failing item is the pending row for it,
+which it asks to remove. The electrical check still finds 316 pins over
+the slew limit at the slow corner (19 typical, 12 fast; worst 190.6
+ps). The clocks and routing checks had not ended when this was
+written. T58 is, like T57, assembled outside ``make signoff``.
+
+11 Not done
 ===========
 
-Only T57 reached the final stage, a GDS and a sign-off run. T55, T56 and T57 were not
+Only T57 and T58 reached the final stage, and only T57 a full sign-off
+run. T55, T56 and T57 were not
 run from a clean checkout, and T56's ECO stage was not run. No ``make
 signoff`` of commits 08d7f37, c6ae5ed or 23b2dd5 has been run, so the
 300-minute target is not measured with the trunk, the trunk guides and

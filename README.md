@@ -127,6 +127,11 @@ one commit: its stages up to the global route are those of commit
 919715a, then the trunk guide step, a four-thread detailed route and
 the ECO stage of commit 23b2dd5. The table's top rows name T57 where it
 is the latest figure.
+Commit 9c98c16 has the ECO stage repair hold at the slow corner as
+well; on T55's routed database (T58, final stage, sign-off's slack,
+electrical, clocks and routing checks run alone) sign-off's slack check
+passes in both modes (setup +0.1 ps at the slow corner, hold +13.0 ps
+slow and +4.2 ps fast), and 316 slew misses remain.
 
 The RTL proposed for freeze is that of commit e74c2d6, which gave the core
 reset a distribution register for each region of the die; the slice's RTL
@@ -170,7 +175,7 @@ through a macro or a slice view is an estimate.
 | Slice slew | 90 ps | pass (R11 had 6 clock leaf buffer inputs up to 104.1 ps, before wide leaf nets were split) | R14 |
 | Slice static IR drop | 0.5% | 0.47% | R14 sign-off |
 | Top setup, slow corner with derates | within 48 ps of 960 ps at placement; met at sign-off | +2.6 ps at placement (T32); +7.6 ps at sign-off on T57 (assembled outside `make signoff`, see below); -21.5 ps at sign-off on T41 | T32, T57, T41 |
-| Top hold, fast corner with derates | met at sign-off | +3.8 ps fast and +13.7 ps typical at sign-off on T57, but **-8.9 ps at the slow corner** (5 endpoints, the service arbiter); T41: -39.2 ps fast | T57, T41 (open) |
+| Top hold, fast corner with derates | met at sign-off | +4.2 ps fast and +13.0 ps slow by sign-off's slack check on T58 (outside `make signoff`); T57: -8.9 ps slow; T41: -39.2 ps fast | T58, T57 (open until a `make signoff` shows it) |
 | Top routing | no overflow, clean detailed route | no overflow at global route; no marker after the detailed route (T48, T53 to T57) and after the ECO stage's full reroute (T57); sign-off's routing check, DRC deck and LVS pass on T57 (T41: 1 marker) | T57 |
 | Top slew | 90 ps | **388 pins** over at the slow corner at sign-off on T57 (23 typical, 17 fast; worst 222.6 ps), after the ECO stage's repair (1,381 before it); T41: 256 | T57 (open) |
 | Top static IR drop | 2.5% | 1.71% at sign-off on T57 (T41: 2.15%; static, fed at the 14 M9 pin shapes of each supply) | T57, T41 |
