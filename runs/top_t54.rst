@@ -444,8 +444,8 @@ fast, hold +13.0 ps at the slow corner and +4.2 ps at the fast (worst
 slacks in its reports); its one failing item is the pending row for it,
 which it asks to remove. The electrical check still finds 316 pins over
 the slew limit at the slow corner (19 typical, 12 fast; worst 190.6
-ps). The clocks and routing checks had not ended when this was
-written. T58 is, like T57, assembled outside ``make signoff``.
+ps). The clocks check passed 16 of 16 and the routing check 6 of 6
+(the router's checker run afresh finds no marker). T58 is, like T57, assembled outside ``make signoff``.
 
 11 Not done
 ===========
