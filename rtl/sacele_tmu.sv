@@ -456,7 +456,7 @@ module sacele_tmu
   logic [SLICES-1:0] service_valid;
   logic [SVC_W-1:0]  service_op;
   logic [SLICES-1:0] service_grant;
-  logic [SLICES-1:0] service_drained;
+  logic [SLICES-1:0] service_done;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_service
     tmu_service_arb u_arb (
@@ -475,7 +475,7 @@ module sacele_tmu
       .svc_credit      (svc_credit[s]),
       .svc_valid       (svc_valid[s]),
       .svc_data        (svc_data[s]),
-      .drained         (service_drained[s])
+      .register_done   (service_done[s])
     );
   end
 
@@ -531,7 +531,7 @@ module sacele_tmu
     .service_valid      (service_valid),
     .service_op         (service_op),
     .service_grant      (service_grant),
-    .service_drained    (service_drained),
+    .service_done       (service_done),
     .pick_valid         (pick_valid),
     .pick_data          (pick_data),
     .marker_slot_free   (marker_slot_free),

@@ -102,7 +102,8 @@ module tmu_ahb_slave
                            | (phase_address > REG_UNDERFLOW);
   assign zero_wait       = phase_valid & fabric_register & !decode_error;
   assign fabric_rdata    = (phase_address == REG_ID) ? ID_VALUE : {30'd0, core_ready, reset_seen};
-  assign status_clear    = zero_wait & phase_write & (phase_address == REG_STATUS) & ahb_hwdata[0];
+  assign status_clear    = zero_wait & phase_write & (phase_address == REG_STATUS) & ahb_hwdata[0]
+                           & ahb_hresetn;
 
   // --------------------------------------------------------------------------
   // Response
@@ -122,8 +123,11 @@ module tmu_ahb_slave
   logic         hreadyout;
   logic         hresp;
 
+  // Raw HRESETn gates the start as well, because the synchronized reset
+  // follows its fall by up to four edges and a master in reset drives no
+  // write data. An access whose data phase a reset cuts is then not started.
   assign core_access   = phase_valid & !fabric_register & !decode_error;
-  assign start         = (state == SLAVE_START) & cross_idle & core_ready;
+  assign start         = (state == SLAVE_START) & cross_idle & core_ready & ahb_hresetn;
   assign start_write   = phase_write;
   assign start_address = phase_address[5:2];
   assign start_wdata   = ahb_hwdata;
@@ -145,7 +149,7 @@ module tmu_ahb_slave
         SLAVE_START: begin
           if (!core_ready) begin
             state <= SLAVE_ERROR_FIRST;
-          end else if (cross_idle) begin
+          end else if (cross_idle & ahb_hresetn) begin
             state <= SLAVE_WAIT;
           end
         end

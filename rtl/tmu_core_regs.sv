@@ -31,7 +31,7 @@ module tmu_core_regs
   output logic [SLICES-1:0]       service_valid,
   output logic [SVC_W-1:0]        service_op,
   input  logic [SLICES-1:0]       service_grant,
-  input  logic [SLICES-1:0]       service_drained,
+  input  logic [SLICES-1:0]       service_done,
   input  logic [SLICES-1:0]       pick_valid,
   input  logic [63:0]             pick_data [SLICES],
 
@@ -208,7 +208,7 @@ module tmu_core_regs
         // A table write completes only once it has left the service queue,
         // so that a later RETIRE or header of the slice finds it done
         CMD_DRAIN: begin
-          if (service_drained[slice]) begin
+          if (service_done[slice]) begin
             state <= CMD_DONE;
           end
         end

@@ -23,7 +23,7 @@ module tmu_service_arb
   input  logic             svc_credit,
   output logic             svc_valid,
   output logic [SVC_W-1:0] svc_data,
-  output logic             drained
+  output logic             register_done
 );
 
   localparam int CREDIT_W = $clog2(SERVICE_QUEUE + 1);
@@ -38,7 +38,6 @@ module tmu_service_arb
   // Credits
   // --------------------------------------------------------------------------
   assign has_credit = (credits != '0);
-  assign drained    = (credits == CREDIT_W'(SERVICE_QUEUE));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -74,6 +73,25 @@ module tmu_service_arb
       register_held <= register_op;
     end
   end
+
+  // Register operation leaves the slice's queue
+  // The queue is in order, so the operation has left it once the credits
+  // that were out when it was sent, and its own, have returned. Later
+  // decrements are not waited for, since they can keep a credit out for as
+  // long as results flow.
+  logic [CREDIT_W-1:0] register_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      register_wait <= '0;
+    end else if (register_send) begin
+      register_wait <= CREDIT_W'(SERVICE_QUEUE) - credits + CREDIT_W'(1) - CREDIT_W'(credit_returned);
+    end else if (credit_returned & (register_wait != '0)) begin
+      register_wait <= register_wait - CREDIT_W'(1);
+    end
+  end
+
+  assign register_done = (register_wait == '0);
 
   // --------------------------------------------------------------------------
   // Choice: probe, then register operation, then decrement

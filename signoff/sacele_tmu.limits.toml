@@ -60,6 +60,12 @@ modes = ["func"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
+# HRESETn of the AHB-Lite port: its rise is timed with the bus
+[[timing.port]]
+name = "fabric_rst_n"
+modes = ["func"]
+input_ns = [0.0, 1.25]
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

@@ -119,13 +119,16 @@ set_input_delay {*}$core_edge 0 [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 
-# fabric_rst_n is the AHB-Lite reset and rises on a fabric_clk edge. It
-# feeds its synchronizer and clears the AHB slave's address-phase flag as a
-# synchronous input, so it is timed on fabric_clk like the bus, setup and
-# hold. The flag can sample an asynchronous fall late, which is harmless
-# because every bus master is in the same reset.
-set_input_delay  {*}$fabric_edge -max 380 [get_ports fabric_rst_n]
-set_input_delay  {*}$fabric_edge -min 0   [get_ports fabric_rst_n]
+# fabric_rst_n is the AHB-Lite HRESETn. It rises on a fabric_clk edge within
+# the register port's budget, so it is timed like the other bus inputs,
+# setup and hold. Besides its synchronizer it feeds the AHB slave as a
+# synchronous input: it clears the address-phase flag and gates the start
+# of a core-register access and the STATUS clear, so that no bus input
+# sampled after its fall takes effect. The fall can come at any time, and a
+# register that samples it at the edge may take either value, which is
+# harmless because every bus master is in the same reset.
+set_input_delay  {*}$fabric_edge -max 1250 [get_ports fabric_rst_n]
+set_input_delay  {*}$fabric_edge -min 0    [get_ports fabric_rst_n]
 
 # ----------------------------------------------------------------------------
 # Register port crossing
