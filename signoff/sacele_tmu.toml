@@ -58,9 +58,9 @@ name = "fakeram7_256x32"
 [[crossing]]
 scheme = "other"
 from   = ["fabric_rst_n"]
-to     = ["u_ahb_slave.phase_valid"]
+to     = ["u_ahb_slave.phase_valid", "u_ahb_slave.state", "u_ahb_slave.reset_seen", "u_cdc_fabric.state", "u_cdc_fabric.request", "u_cdc_fabric.request_payload"]
 modes  = ["func"]
-reason = "the AHB-Lite reset rises on a fabric_clk edge and clears the address-phase flag synchronously; a late sample of its fall only matters while every bus master is in reset"
+reason = "the AHB-Lite reset rises on a fabric_clk edge and, as a synchronous input, clears the address-phase flag and gates the start of a core-register access (the slave's and the crossing's state, the request and its payload) and the STATUS clear, so that no write data sampled after its fall takes effect; a sample of its asynchronous fall at the edge only decides whether an access cut by the reset starts, while every bus master is in reset"
 
 [[crossing]]
 scheme = "reset"
