@@ -126,7 +126,9 @@ result, ``res_*``                           east    core_clk    520 ps
 event, ``evt_*``                            east    core_clk    430 ps
 register port, ``ahb_*``                    south   fabric_clk  1.25 ns
 ``core_clk``, ``core_rst_n``                north               asynchronous
-``fabric_clk``, ``fabric_rst_n``            south               asynchronous
+``fabric_clk``                              south
+``fabric_rst_n``                            south   fabric_clk  falls at any time, rises on
+                                                                an edge within 1.25 ns
 ``scan_en``, ``test_mode``, ``scan_*``      north               3 ns in shift
 ==========================================  ======  ==========  ================
 
@@ -193,10 +195,10 @@ synchronously to ``fabric_clk``, as the AHB-Lite reset does.
 The effect of each reset is as follows.
 
 - A core reset clears every operation, the tracker, the retire requests
-  and the event queue. After release the core sweeps its tables for 256
-  cycles (about 250 ns), writing every way entry and descriptor invalid
-  and every count zero. CORE_READY then rises. ``hdr_ready`` stays low
-  until software sets ENABLE, and completions are dropped and counted in
+  and the event queue. After release the core sweeps its tables for about
+  270 cycles, writing every way entry and descriptor invalid and every
+  count zero. CORE_READY then rises. ``hdr_ready`` stays low until
+  software sets ENABLE, and completions are dropped and counted in
   DROPPED until then. RETIRE commands that had not yet sent their events
   get none.
 - A fabric reset aborts the register access in flight and leaves the
@@ -332,8 +334,9 @@ The block works as specified only if the chip provides the following.
   software sets ENABLE.
 - No descriptor is written again before its retirement event has
   arrived.
-- Software keeps at most four RETIRE commands waiting for their events.
-  A fifth write holds ``ahb_hreadyout`` low.
+- A marker place is held from the RETIRE until its event enters the
+  event queue. A RETIRE that finds all four held gets an ERROR response,
+  and software writes it again after an event has arrived.
 - The agents that take results and events do not depend on the register
   port, because a RETIRE write waits for both ports to move.
 - ENABLE is cleared only when OCCUPANCY is zero, because completions are

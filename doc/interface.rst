@@ -38,7 +38,10 @@ Port              Width  Dir  Clock       Function
 core_clk          1      in               core clock, 960 ps
 core_rst_n        1      in   async       core reset, active low
 fabric_clk        1      in               register port clock, 2.5 ns
-fabric_rst_n      1      in   async       register port reset, active low
+fabric_rst_n      1      in   fabric_clk  register port reset, active low
+                                          (falls at any time, rises on a
+                                          ``fabric_clk`` edge within the
+                                          register port's 1.25 ns)
 hdr_valid         1      in   core_clk    header valid
 hdr_ready         1      out  core_clk    header ready
 hdr_data          192    in   core_clk    header, section 3.1
@@ -214,8 +217,7 @@ Code  Name       Meaning
 ====  =========  ============================================================
 1     RETIRED    the descriptor was retired with an outstanding count of zero
 2     BUSY       the descriptor was retired, but its count was not zero
-3     UNDERFLOW  a decrement found a count of zero in that slice; desc is the
-                 most recent such descriptor
+3     UNDERFLOW  a decrement found a count of zero in that slice (section 5.2)
 ====  =========  ============================================================
 
 4 Register port
@@ -247,7 +249,7 @@ Address  Name        Type  Contents
 0x00     ID          RO    0x544D5501
 0x04     STATUS      mix   bit 0 CORE_RESET_SEEN (write 1 to clear);
                            bit 1 CORE_READY (RO)
-0x08     CONTROL     RW    bit 0 ENABLE
+0x08     CONTROL     RW    bit 0 ENABLE, bits 31:1 read as zero
 0x0C     COMMAND     RW    section 4.3; reads return the last value written
 0x10     DATA0       RW    command data bits 31:0
 0x14     DATA1       RW    command data bits 63:32
@@ -257,16 +259,18 @@ Address  Name        Type  Contents
 0x24     DROPPED     RO    completions dropped while disabled, wrapping
 0x28     POSITION    RO    bits 11:0 head position, bits 27:16 tail position
 0x2C     OCCUPANCY   RO    bits 11:0 tail minus head, modulo 4096
-0x30     EVENTS      RO    events sent since core reset, wrapping
+0x30     EVENTS      RO    events transferred at the event port since core
+                           reset, wrapping
 0x34     UNDERFLOW   RO    byte *s* is slice *s*'s count of decrements at zero
 =======  ==========  ====  ==================================================
 
-Every core register resets to zero on a core reset. CORE_RESET_SEEN is
-set by every core reset and cleared by a fabric reset or by software.
+Every core register resets to zero on a core reset. While ENABLE is
+clear, ``hdr_ready`` is low and completions are dropped (section 5.2).
 CORE_READY is high while the core is out of reset and its sweep has ended.
-CORE_RESET_SEEN reads 1 if the fabric domain has seen the core in reset
-since its own reset ended or since software last cleared it, so after
-power-on it depends on which reset is released last.
+CORE_RESET_SEEN reads 1 if CORE_READY has been low since the fabric
+domain's reset ended or since software last cleared it, so the sweep
+counts as reset. A fabric reset clears it, and after power-on it reads 1
+unless the fabric domain leaves reset after the sweep has ended.
 
 4.3 Commands
 ------------
@@ -282,8 +286,9 @@ Bits     Field       Meaning
 3:0      op          the command below
 6:4      way         way of a WAY_WRITE or WAY_READ
 9:8      slice       slice of the table, descriptor or count
-23:12    index       bucket or descriptor in bits 19:12; a position for
-                     TRACKER_READ
+23:12    index       a position for TRACKER_READ, and for other commands
+                     a bucket or descriptor in bits 19:12 with bits 23:20
+                     ignored
 =======  ==========  ========================================================
 
 A write with an op code not listed here, or a way of 4 or more, gets an
@@ -306,9 +311,10 @@ Op  Name            Effect
 A read leaves the DATA bits that it does not name unchanged. A
 TRACKER_READ returns the 39-bit record (request tag bits 27:0 in 38:11,
 kind in 10, slice in 9:8, descriptor in 7:0) in DATA1 bits 6:0 and DATA0,
-the position's done flag in DATA1 bit 8, and in DATA1 bit 9 whether the
-position lies between head and tail. The record of a position that has
-never been written is undefined.
+in DATA1 bit 9 whether the position lies between head and tail, and in
+DATA1 bit 8 the position's done flag, which reads 0 for a position outside
+that range. The record of a position that has never been written is
+undefined.
 
 Software loads a key by writing the descriptor first and the way entry
 after it. It changes an entry only while no header with that key is
@@ -346,10 +352,11 @@ DROPPED. ``cpl_ready`` never depends on ``res_ready`` or ``evt_ready``.
 The head advances over done positions, up to two a cycle, and clears
 their flags. A decrement that finds a count of zero leaves it at zero,
 adds one to the slice's byte in UNDERFLOW, and gives one UNDERFLOW event
-when the event queue has room. Its desc field names a descriptor of that
-slice whose decrement found zero and has not had its event yet. If more
-than 255 such events of one slice wait for room at once, the byte wraps
-and 256 of them are lost.
+when the event queue has room. Its desc field is the slice's most recent
+descriptor whose decrement found zero, when the event enters the event
+queue, so two events can name one descriptor and leave another unnamed.
+If more than 255 such events of one slice wait for room at once, the
+byte wraps and 256 of them are lost.
 
 5.3 Retirement
 --------------
@@ -383,11 +390,11 @@ leave in merge order, and the later write can carry the lower *p*.
 Software must not write descriptor *d* again until its event has arrived.
 A full event queue stops the head.
 
-At most four RETIRE commands can wait for their events. A RETIRE that
-finds all four marker places taken gets an ERROR response within the
-time of a register access and does nothing, so the register port stays
-free for the FORCE_COMPLETE that can unblock the head. Software writes
-it again after an event has arrived. A RETIRE that gets a marker place
+A marker place is held from the RETIRE until its event enters the event
+queue. A RETIRE that finds all four held gets an ERROR response within
+the time of a register access and does nothing, so the register port
+stays free for the FORCE_COMPLETE that can unblock the head. Software
+writes it again after an event has arrived. A RETIRE that gets a marker place
 completes once its request has entered the slice's lookup queue. It can
 wait there only while that queue is full, which needs results of the
 slice waiting for ``res_ready``. Decrements and probes do not wait behind
@@ -416,6 +423,9 @@ TRACKER_READ during traffic                     order is free; the result
                                                 cycles
 FORCE_COMPLETE and a completion of one          exactly one is accepted
 position
+DESC_READ of *d* between RETIRE and its event   the valid bit reads set or
+                                                clear, and clear after the
+                                                event
 ==============================================  ============================
 
 6 Resets
@@ -425,11 +435,12 @@ Each domain has its own active-low reset. Both edges of each reset pass
 through a two-register synchronizer of the domain's clock, so the clock
 must run while the reset is low. The domain's logic enters reset at the
 third or fourth rising edge after the reset port falls and leaves it at
-the third or fourth rising edge after the port rises. Every output
-changes only after a rising edge of its clock, and no output follows a
-reset port through logic without a register. ``core_rst_n`` must stay
-low for at least four ``core_clk`` cycles, and ``fabric_rst_n`` for at
-least four ``fabric_clk`` cycles.
+the third or fourth rising edge after the port rises. With ``test_mode``
+low, every output changes only after a rising edge of its clock, and no
+output follows a reset port through logic without a register. With
+``test_mode`` high the reset ports reach the gated outputs directly.
+``core_rst_n`` must stay low for at least four ``core_clk`` cycles, and
+``fabric_rst_n`` for at least four ``fabric_clk`` cycles.
 
 From the edge at which the core enters reset, ``hdr_ready``,
 ``cpl_ready``, ``res_valid`` and ``evt_valid`` are low. A transfer taken
@@ -456,6 +467,8 @@ is high and ``ahb_hresp`` is OKAY. An access whose address phase comes
 after ``fabric_rst_n`` has risen is held with ``ahb_hreadyout`` low
 until the domain has left reset, and is then served like any other, ID
 and STATUS included. A fabric reset alone aborts the access in flight.
+No bus input sampled after ``fabric_rst_n`` falls takes effect, so a
+write that the reset cuts takes effect with its own data or not at all.
 A command that the core had already taken completes there, with its
 reply dropped, and the first access after the reset gets its own reply.
 The core's streams are not affected.

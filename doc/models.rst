@@ -225,10 +225,18 @@ and *d* stays valid after its retirement event. The lookup and service
 queues are separate, and the S0 slot choice does not order one against the
 other, so nothing in the protocol prevents this. The fix in the model is a
 side-bus acknowledgement for DESC_WR_HI, with the register unit completing
-the command only on it. Waiting until every service credit of the slice
-has returned is equivalent, because an operation that has left S0 reaches
-S3 ahead of any later lookup-slot operation. WAY_WRITE has the same
-hazard against a header that software sends after it.
+the command only on it. The RTL instead waits until the service credits
+of the slice that were out when DESC_WR_HI was sent, and its own, have
+returned. The service queue is in order, so DESC_WR_HI has then left S0,
+and an operation that has left S0 reaches S3 ahead of any later
+lookup-slot operation. The order is therefore the same as with the
+acknowledgement. The wait is bounded by the service queue depth, because
+it counts at most four credits, and the slice starts a waiting service
+operation in every cycle in which it starts no lookup-slot operation,
+which is at least every second cycle. Operations sent after the write are
+not counted, because at full rate the decrements can keep a credit of the
+slice out for as long as results flow. WAY_WRITE has the same hazard
+against a header that software sends after it.
 
 The testbench test for it keeps the service queue of slice *s* full with
 back-to-back completions of that slice while headers of other keys of *s*
@@ -237,13 +245,13 @@ back to back, and offers a header of *d* in the first cycle after the
 RETIRE write completes. The header must get INVALID, the event must be
 RETIRED, and every later header of *d* must get INVALID.
 
-The register unit now completes write commands once their slice's
-service queue has drained (Sacele-TMU specification, section 2.7), and
-this test is in ``+test=tables``. At the present RTL's timing the test
-cannot show the hazard: with the drain wait removed from the register
-unit as a trial, the bench still passed, because at most four operations
-wait in the service queue and they leave within about eight cycles, while
-a RETIRE write takes longer than that to reach S3. The test therefore
+The register unit completes write commands by this rule (Sacele-TMU
+specification, section 2.7), and this test is in ``+test=tables``. At the
+present RTL's timing the test cannot show the hazard: with the wait
+removed from the register unit as a trial, the bench still passed,
+because at most four operations wait in the service queue and they leave
+within about eight cycles, while a RETIRE write takes longer than that to
+reach S3. The test therefore
 guards the rule against later changes of timing, not today's design.
 
 4.2 Count read during its own write
@@ -267,31 +275,36 @@ check the count by COUNT_READ and by a RETIRED event.
 The dispatch model in ``tmu_model.py`` is cycle based. One header is
 offered every cycle with a uniformly random slice, and dispatch is in
 order, so a header without a credit for its slice stops every header
-behind it. A header dispatched in cycle *t* is in the lookup queue from
-cycle *t* + 1. A slice starts at most one lookup every two cycles, and a
-lookup that leaves the queue in cycle *t* returns a credit that dispatch
-can use in cycle *t* + 3. Each slice starts with *D* credits. The offered
+behind it. A header dispatched in cycle *t* passes the slice bus
+register, the T3 register and the slice's input register, and can start
+in the slice from cycle *t* + 3. A slice starts at most one lookup every
+two cycles, and a lookup that leaves the queue in cycle *t* returns a
+credit that dispatch can use in cycle *t* + 3. A credit is therefore out
+for at least six cycles. Each slice starts with *D* credits. The offered
 load is 0.5 of each slice's rate.
 
 The table below gives the stall cycles, in which the next header could
-not be dispatched, for 1,000,000 headers (seed 7).
+not be dispatched, for 1,000,000 headers (seed 7, ``make -C model
+sizing``).
 
 =====  ============  ==============  ================
 D      Stall cycles  Stall fraction  Per 1000 headers
 =====  ============  ==============  ================
-4      2638          2.63e-03        2.638
-5      273           2.73e-04        0.273
-6      27            2.70e-05        0.027
-7      5             5.00e-06        0.005
-8      1             1.00e-06        0.001
-9-16   0             0               0
+4      20819         2.04e-02        20.819
+5      2638          2.63e-03        2.638
+6      273           2.73e-04        0.273
+7      27            2.70e-05        0.027
+8      5             5.00e-06        0.005
+9      1             1.00e-06        0.001
+10-16  0             0               0
 =====  ============  ==============  ================
 
-Six entries is the smallest depth that loses well under one header in a
-thousand. With a credit return one cycle later (*t* + 4) it still loses
-0.091 in a thousand, where five entries lose 0.850. ``LOOKUP_QUEUE`` is
-therefore 6, which saves two 201-bit entries in each slice against the
-plan's 8.
+Seven entries is the smallest depth that loses well under one header in
+a thousand. With a credit return one cycle later (*t* + 4) seven entries
+lose 0.091 in a thousand and six lose 0.850. ``LOOKUP_QUEUE`` is 6, which
+loses 0.273 headers in a thousand, so the design misses the random-key
+target. Seven entries would meet it and still save one 201-bit entry in
+each slice against the plan's 8.
 
 6 Reference model and cases
 ===========================

@@ -48,9 +48,14 @@ T3     the bus registered again between the two slices of its strip
 
 Dispatch is in order. A header leaves T2 when its slice has a lookup
 credit and the tracker has a free reservation. Each slice starts with
-``LOOKUP_QUEUE`` (6) lookup credits. The depth comes from the dispatch
-model of the Sacele-TMU models, section 5: with uniformly random keys six
-entries lose 0.027 headers in a thousand, and five lose 0.27. T2 drives two lookup buses, north for
+``LOOKUP_QUEUE`` (6) lookup credits. A header that takes a credit in
+cycle *t* passes the slice bus register, the T3 register and the slice's
+input register, and can start in S0 in cycle *t* + 3. The slice's credit
+output and its register at T2 return the credit for use in cycle *t* + 6.
+With uniformly random keys, the dispatch model of the Sacele-TMU models,
+section 5, gives 0.273 headers lost in a thousand for six credits on this
+loop and 0.027 for seven. Six credits therefore miss the target of well
+under one header in a thousand. T2 drives two lookup buses, north for
 slices 0 and 2 and south for slices 1 and 3. A retire request from the
 register unit, holding a lookup credit for its slice, leaves T2 in a cycle
 when no header leaves or the header goes to the other bus, so both leave
@@ -157,11 +162,15 @@ TRACKER_READ    a tracker read in a merge cycle with no result, or after
                 16 cycles of waiting
 ==============  =============================================================
 
-A write command (WAY_WRITE, DESC_WRITE) completes once every service
-credit of its slice has returned. The write has then left the service
-queue, and it reaches its memory before any later lookup-slot operation
-of that slice can, so a RETIRE or a header that follows the command sees
-the write.
+A write command (WAY_WRITE, DESC_WRITE) completes once its last service
+operation has left the slice's service queue. The queue is in order, so
+the arbiter counts the service credits that were out when the operation
+was sent, adds the operation's own, and ends the wait when that many have
+returned. Later operations are not waited for, and at most four (the
+service queue depth) are counted. An operation that has left the queue
+reaches its memory before any later lookup-slot operation of that slice
+can, and a RETIRE or a header that follows the command therefore sees the
+write.
 
 2.8 Latency
 -----------
@@ -362,13 +371,19 @@ the edge at which the core enters reset, one edge before the registers
 behind them clear. A copy drives only its output's gate and can be placed
 beside the port, so the domain's reset net (thousands of loads) stays
 out of the output budgets. The copies carry a keep attribute, because
-synthesis would merge equal registers. No output follows a reset port
-through logic without a register. The AHB slave's outputs use a copy of
-the fabric domain's distribution register in the same way.
+synthesis would merge equal registers. With ``test_mode`` low, no output
+follows a reset port through logic without a register. The AHB slave's
+outputs use a copy of the fabric domain's distribution register in the
+same way.
 
 ``fabric_rst_n`` is the AHB-Lite reset and rises on a ``fabric_clk``
-edge. Besides its synchronizer it feeds one register, the AHB slave's
-address-phase valid flag, which it clears synchronously while it is low.
+edge, and it is timed as a register port input. Besides its synchronizer
+it feeds the AHB slave as a synchronous input. While it is low it clears
+the address-phase valid flag, and it blocks the STATUS write-1-to-clear
+and the start of a core-register access (the start request to the
+crossing and the slave's move from its start state to its wait state).
+The synchronized reset follows the fall by three or four fabric edges,
+and no bus input sampled after the fall takes effect in that time.
 While the fabric domain is in reset, ``ahb_hreadyout`` is the inverse of
 that flag and ``ahb_hresp`` is OKAY. HREADYOUT is therefore high in
 reset, and a transfer whose address phase follows the release holds it

@@ -306,14 +306,16 @@ class Tmu:
 # ----------------------------------------------------------------------------
 # Dispatch, cycle level
 # ----------------------------------------------------------------------------
-def dispatch_stalls(depth, headers, seed, credit_delay=3, start_interval=2):
+def dispatch_stalls(depth, headers, seed, credit_delay=3, start_interval=2, queue_delay=3):
     """In-order dispatch of one header a cycle to uniformly random slices.
 
-    A header dispatched in cycle t is in its slice's lookup queue from cycle
-    t + 1. A slice starts at most one lookup every start_interval cycles, and
-    a lookup that leaves the queue in cycle t gives back a credit that
-    dispatch can use in cycle t + credit_delay. Returns (cycles, stalls),
-    where a stall is a cycle in which the next header had no credit."""
+    A header dispatched in cycle t can start in its slice from cycle
+    t + queue_delay, after the slice bus register, the T3 register and the
+    slice's input register. A slice starts at most one lookup every
+    start_interval cycles, and a lookup that leaves the queue in cycle t
+    gives back a credit that dispatch can use in cycle t + credit_delay.
+    Returns (cycles, stalls), where a stall is a cycle in which the next
+    header had no credit."""
     rng = random.Random(seed)
     credits = [depth] * SLICES
     queues = [deque() for _ in range(SLICES)]
@@ -337,7 +339,7 @@ def dispatch_stalls(depth, headers, seed, credit_delay=3, start_interval=2):
 
         if credits[target]:
             credits[target] -= 1
-            queues[target].append(cycle + 1)
+            queues[target].append(cycle + queue_delay)
             sent += 1
             target = rng.randrange(SLICES)
         else:
@@ -347,10 +349,11 @@ def dispatch_stalls(depth, headers, seed, credit_delay=3, start_interval=2):
     return cycle, stalls
 
 
-def sizing_table(depths, headers, seed, credit_delay=3):
+def sizing_table(depths, headers, seed, credit_delay=3, queue_delay=3):
     rows = []
     for depth in depths:
-        cycles, stalls = dispatch_stalls(depth, headers, seed, credit_delay)
+        cycles, stalls = dispatch_stalls(depth, headers, seed, credit_delay,
+                                         queue_delay=queue_delay)
         rows.append((depth, cycles, stalls))
     return rows
 
@@ -435,6 +438,7 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--depths", type=str, default="4-16")
     parser.add_argument("--credit-delay", type=int, default=3)
+    parser.add_argument("--queue-delay", type=int, default=3)
     args = parser.parse_args()
     if args.check:
         run_checks()
@@ -444,7 +448,7 @@ def main():
     print(f"{'depth':>5}  {'headers':>9}  {'cycles':>9}  {'stall cycles':>12}  "
           f"{'stall fraction':>14}  {'per 1000 headers':>16}")
     for depth, cycles, stalls in sizing_table(range(first, last + 1), args.headers, args.seed,
-                                               args.credit_delay):
+                                               args.credit_delay, args.queue_delay):
         print(f"{depth:>5}  {args.headers:>9}  {cycles:>9}  {stalls:>12}  "
               f"{stalls / cycles:>14.2e}  {1000 * stalls / args.headers:>16.4f}")
 
