@@ -27,7 +27,7 @@
       "+test=lost_completion",
       "+test=cases",
       "+test=stress +seed=1",
-      "+test=retire_refused,retire_waiting,retire_order,fabric_release,reset_edges"
+      "+test=retire_refused,retire_waiting,retire_order,fabric_release,reset_edges,fabric_reset_write,write_busy_slice,write_workload"
     ]
   },
   "spec": "doc/specification.rst",

@@ -116,11 +116,13 @@ The findings are these.
        stop in-order dispatch until a credit returns, and the balanced
        workload never shows it.
      - serious
-     - Each slice has a 6-entry lookup queue and as many credits, sized
-       by the dispatch model from the credit round trip and the run
-       lengths of random keys (Sacele-TMU models, section 5; Sacele-TMU
-       specification, sections 2.1 and 3.2).
-     - ``+test=random``, which prints its own rate (passes)
+     - Each slice has a 6-entry lookup queue and as many credits
+       (Sacele-TMU specification, sections 2.1 and 3.2). On the credit
+       loop as built the dispatch model gives 0.273 headers lost in a
+       thousand for six entries and 0.027 for seven (Sacele-TMU models,
+       section 5), so six miss the target of well under one in a
+       thousand. The fix is open.
+     - ``+test=random``, which prints its own rate over 100,000 cycles
    * - DR-8
      - After a core reset alone, completions still held by the DMA engine
        match new positions of the same index and generation, mark new

@@ -65,8 +65,11 @@ module sacele_tmu_tb;
   // --------------------------------------------------------------------------
   // As in an AHB-Lite multiplexor, the slave drives HREADY only in the data
   // phase of a transfer that selected it; a default slave answers otherwise.
+  // With hready_follows set, HREADY is the slave's HREADYOUT at all times, as
+  // on a bus with no other slave.
   logic slave_selected = 1'b0;
   logic idle_selected  = 1'b0;
+  bit   hready_follows = 1'b0;
 
   always @(posedge fabric_clk or negedge fabric_rst_n)
     if (!fabric_rst_n) begin
@@ -78,7 +81,7 @@ module sacele_tmu_tb;
       idle_selected  <= ahb_hsel && !ahb_htrans[1];
     end
 
-  assign ahb_hready = slave_selected ? ahb_hreadyout : 1'b1;
+  assign ahb_hready = (slave_selected || hready_follows) ? ahb_hreadyout : 1'b1;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -135,23 +138,26 @@ module sacele_tmu_tb;
     note($sformatf("test %s", name));
     bench_defaults();
     case (name)
-      "workload":        test_workload();
-      "random":          test_random();
-      "latency":         test_latency();
-      "tables":          test_tables();
-      "core_reset":      test_core_reset();
-      "fabric_reset":    test_fabric_reset();
-      "backpressure":    test_backpressure();
-      "tracker_full":    test_tracker_full();
-      "lost_completion": test_lost_completion();
-      "cases":           test_cases();
-      "stress":          test_stress();
-      "retire_refused":  test_retire_refused();
-      "retire_waiting":  test_retire_waiting();
-      "retire_order":    test_retire_order();
-      "fabric_release":  test_fabric_release();
-      "reset_edges":     test_reset_edges();
-      default:           fail($sformatf("unknown test %s", name));
+      "workload":           test_workload();
+      "random":             test_random();
+      "latency":            test_latency();
+      "tables":             test_tables();
+      "core_reset":         test_core_reset();
+      "fabric_reset":       test_fabric_reset();
+      "backpressure":       test_backpressure();
+      "tracker_full":       test_tracker_full();
+      "lost_completion":    test_lost_completion();
+      "cases":              test_cases();
+      "stress":             test_stress();
+      "retire_refused":     test_retire_refused();
+      "retire_waiting":     test_retire_waiting();
+      "retire_order":       test_retire_order();
+      "fabric_release":     test_fabric_release();
+      "reset_edges":        test_reset_edges();
+      "fabric_reset_write": test_fabric_reset_write();
+      "write_busy_slice":   test_write_busy_slice();
+      "write_workload":     test_write_workload();
+      default:              fail($sformatf("unknown test %s", name));
     endcase
   endtask
 

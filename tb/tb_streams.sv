@@ -13,7 +13,8 @@
   // Stream settings, changed by the tests
   // --------------------------------------------------------------------------
   int  gen_left      = 0;    // headers still to generate
-  int  gen_mode      = 0;    // 0 balanced, 1 random slice
+  int  gen_mode      = 0;    // 0 balanced, 1 random slice, 2 gen_slice only
+  int  gen_slice     = 0;
   int  gen_gap_pct   = 0;    // chance of an idle cycle between headers
   int  gen_error_pct = 10;   // chance of a header that fails a test
   int  res_ready_pct = 100;
@@ -22,6 +23,7 @@
   int  cpl_min       = 8;
   int  cpl_max       = 64;
   int  cpl_gap_pct   = 0;
+  bit  cpl_in_order  = 1'b0; // completions in result order
   int  withhold      = 0;    // OK results whose completions are kept back
 
   logic [191:0] hdr_q [$];
@@ -67,12 +69,17 @@
   endfunction
 
   function automatic void issue_handle(input logic [23:0] handle);
+    int delay;
     if (withhold > 0) begin
       withhold--;
       lost_q.push_back(handle);
     end
-    else if (cpl_auto)
-      plan_completion(handle, cpl_min + int'($urandom_range(cpl_max - cpl_min)));
+    else if (cpl_auto) begin
+      delay = cpl_min + int'($urandom_range(cpl_max - cpl_min));
+      if (cpl_in_order && cpl_plan.size() != 0 && cpl_plan[$].due > cycle + delay)
+        delay = int'(cpl_plan[$].due - cycle);
+      plan_completion(handle, delay);
+    end
     else
       held_q.push_back(handle);
   endfunction
@@ -151,6 +158,8 @@
     int tmp;
     if (gen_mode == 1)
       return int'($urandom_range(3));
+    if (gen_mode == 2)
+      return gen_slice;
     if (slice_order.size() == 0) begin
       slice_order = '{0, 1, 2, 3};
       for (int i = 3; i > 0; i--) begin

@@ -166,8 +166,8 @@
     cpl_max       = 200;
     gen_left      = 1 << 30;
     core_cycles(300);
-    measure_rate(5000, rate);
-    $display("FIGURE random_headers_per_kcycle %0.1f", rate);
+    measure_rate(100000, rate);
+    $display("FIGURE random_headers_per_kcycle %0.2f", rate);
     stop_traffic_and_check();
   endtask
 
@@ -1213,21 +1213,24 @@
   // Stream settings and queues as at time zero, so that tests can follow one
   // another in a run
   task automatic bench_defaults();
-    gen_left      = 0;
-    gen_mode      = 0;
-    gen_gap_pct   = 0;
-    gen_error_pct = 10;
-    res_ready_pct = 100;
-    evt_ready_pct = 100;
-    cpl_auto      = 1'b1;
-    cpl_min       = 8;
-    cpl_max       = 64;
-    cpl_gap_pct   = 0;
-    withhold      = 0;
-    watch_cpl     = 1'b0;
-    watch_hdr     = 1'b0;
-    ahb_limit     = 4000;
-    refuse_limit  = 64;
+    gen_left       = 0;
+    gen_mode       = 0;
+    gen_slice      = 0;
+    gen_gap_pct    = 0;
+    gen_error_pct  = 10;
+    res_ready_pct  = 100;
+    evt_ready_pct  = 100;
+    cpl_auto       = 1'b1;
+    cpl_min        = 8;
+    cpl_max        = 64;
+    cpl_gap_pct    = 0;
+    cpl_in_order   = 1'b0;
+    withhold       = 0;
+    watch_cpl      = 1'b0;
+    watch_hdr      = 1'b0;
+    ahb_limit      = 4000;
+    refuse_limit   = 64;
+    hready_follows = 1'b0;
     hdr_q.delete();
     held_q.delete();
     lost_q.delete();
@@ -1798,4 +1801,340 @@
       @(posedge core_clk);
     if (!evt_valid)
       fail($sformatf("testbench: no event at the output after %0d cycles", limit));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // fabric_reset_write: a fabric reset in the data phase of a write
+  // --------------------------------------------------------------------------
+  // The address phase of a write is taken at edge A, and fabric_rst_n falls
+  // offset ns later, in the first, second or third data-phase cycle. From
+  // the first edge after the fall the bus carries later_word, as a master in
+  // reset may leave it. The write must take effect with its own word or not
+  // at all, and later_word must reach no register.
+  real cut_offsets[11] = '{0.1, 0.5, 0.9, 1.3, 1.7, 2.1, 2.4, 2.6, 3.8, 4.9, 6.1};
+
+  // The bus is driven 0.05 ns after each edge, because a task of the test
+  // process drives it at once and not as a nonblocking update.
+  task automatic cut_write(input logic [5:0] addr, input logic [31:0] word, input logic [31:0] later_word,
+                           input bit follow, input real offset, input int hold);
+    hready_follows = follow;
+    @(posedge fabric_clk);
+    #0.05;
+    ahb_address(1'b1, addr, 3'd2);
+    do
+      @(posedge fabric_clk);
+    while (!ahb_hready);
+
+    // Data phase, with HADDR and HWRITE left as they were
+    #0.05;
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= word;
+    #(offset - 0.05);
+    fabric_rst_n = 1'b0;
+    @(posedge fabric_clk);
+    #0.05;
+    ahb_hwdata <= later_word;
+    repeat (hold - 1) @(posedge fabric_clk);
+    fabric_reset_release();
+    repeat (4) @(posedge fabric_clk);
+  endtask
+
+  // COMMAND and DATA0 after a cut write of a COUNT_READ of slice s
+  // descriptor d: the COUNT_READ ran or nothing did.
+  int cut_counts_run = 0;
+
+  task automatic check_cut_command(input logic [31:0] count_word, input int s, input int d, input string cut);
+    logic [31:0] value;
+    logic [31:0] counted;
+    reg_read(REG_COMMAND, value);
+    if (value != command_m && value != count_word)
+      fail($sformatf("%s: COMMAND reads %08h, expected %08h or the COUNT_READ %08h", cut, value, command_m, count_word));
+    if (value != command_m)
+      cut_counts_run++;
+    command_m = value;
+    counted   = {data_m[0][31:16], 16'(count_m[s][d])};
+    reg_read(REG_DATA0, value);
+    if (value != data_m[0] && value != counted)
+      fail($sformatf("%s: DATA0 reads %08h, expected %08h or %08h", cut, value, data_m[0], counted));
+    data_m[0] = value;
+  endtask
+
+  task automatic test_fabric_reset_write();
+    logic [63:0] entry_old;
+    logic [63:0] entry_new;
+    logic [63:0] entry;
+    logic [31:0] count_word;
+    logic [31:0] word;
+    logic [31:0] later;
+    logic [31:0] value;
+    logic [31:0] old_word;
+    int          s;
+    int          other;
+    int          d;
+    int          b;
+    int          w;
+    int          hold;
+    int          trials;
+    string       target;
+    string       bus;
+    string       cut;
+
+    bring_up();
+    load_tables(4, 8);
+    trials         = 0;
+    cut_counts_run = 0;
+    for (int place = 0; place < 11; place++)
+      for (int follow = 0; follow < 2; follow++)
+        for (int kind = 0; kind < 4; kind++) begin
+          s          = int'($urandom_range(3));
+          other      = (s + 1 + int'($urandom_range(2))) % 4;
+          d          = int'($urandom_range(255));
+          hold       = 4 + int'($urandom_range(3));
+          count_word = command_word(OP_COUNT_READ, 0, other, d);
+          target     = "COMMAND";
+          if (kind == 1)
+            target = "DATA1";
+          if (kind == 3)
+            target = "CONTROL";
+          bus = "high from the reset";
+          if (follow)
+            bus = "following HREADYOUT";
+          cut = $sformatf("fabric reset %0.1f ns into the data phase of a %s write, HREADY %s, low for %0d edges",
+                          cut_offsets[place], target, bus, hold + 1);
+          trials++;
+          case (kind)
+            // COUNT_READ of another slice cut, WAY_WRITE carried after it
+            0: begin
+              b         = free_bucket(s, w);
+              entry_old = {1'b0, 31'($urandom), $urandom};
+              entry_new = {1'b1, 31'($urandom), $urandom};
+              write_way(s, b, w, entry_old);
+              reg_write(REG_DATA0, entry_new[31:0]);
+              reg_write(REG_DATA0 + 6'h4, entry_new[63:32]);
+              later = command_word(OP_WAY_WRITE, w, s, b);
+              cut_write(REG_COMMAND, count_word, later, follow, cut_offsets[place], hold);
+              check_cut_command(count_word, other, d, cut);
+              reg_check(REG_DATA0 + 6'h4);
+              run_command(OP_WAY_READ, w, s, b);
+              reg_read(REG_DATA0, entry[31:0]);
+              reg_read(REG_DATA0 + 6'h4, entry[63:32]);
+              if (entry != entry_old) begin
+                fail($sformatf("%s: slice %0d bucket %0d way %0d reads %h, expected %h; the WAY_WRITE carried after the fall ran",
+                               cut, s, b, w, entry, entry_old));
+                way_m[s][b][w] = entry;
+              end
+              {data_m[1], data_m[0]} = entry;
+            end
+
+            // DATA1 write cut, another word carried after it
+            1: begin
+              old_word = $urandom;
+              word     = $urandom;
+              later    = word ^ 32'h8421_1248;
+              reg_write(REG_DATA0 + 6'h4, old_word);
+              cut_write(REG_DATA0 + 6'h4, word, later, follow, cut_offsets[place], hold);
+              reg_read(REG_DATA0 + 6'h4, value);
+              if (value != old_word && value != word)
+                fail($sformatf("%s: DATA1 reads %08h, expected the old %08h or the written %08h",
+                               cut, value, old_word, word));
+              data_m[1] = value;
+            end
+
+            // COUNT_READ cut, a random word carried after it, every other
+            // one with a valid command code
+            2: begin
+              later = $urandom;
+              if (place % 2 == 1) begin
+                later[3:0] = 4'($urandom_range(1, 8));
+                later[6]   = 1'b0;
+              end
+              cut_write(REG_COMMAND, count_word, later, follow, cut_offsets[place], hold);
+              check_cut_command(count_word, other, d, {cut, $sformatf(", %08h carried", later)});
+              check_data(4);
+              reg_check(REG_REJECTED);
+              reg_check(REG_EVENTS);
+            end
+
+            // CONTROL write of ENABLE, zero carried after it
+            default: begin
+              cut_write(REG_CONTROL, 32'h1, 32'h0, follow, cut_offsets[place], hold);
+              reg_read(REG_CONTROL, value);
+              if (!value[0])
+                fail($sformatf("%s: ENABLE cleared by the zero carried after the fall", cut));
+              control_m = value;
+            end
+          endcase
+          hready_follows = 1'b0;
+        end
+    note($sformatf("%0d writes cut by a fabric reset, %0d of their COUNT_READs ran", trials, cut_counts_run));
+
+    // Every register and some loaded entries as the model holds them
+    check_all_registers();
+    for (int i = 0; i < 4; i++) begin
+      check_desc(i, int'($urandom_range(3)));
+      b = int'(key_hash(keys_m[i][0]) >> 2);
+      for (w = 0; w < 4; w++)
+        check_way(i, b, w);
+    end
+    gen_left = 400;
+    stop_traffic_and_check();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Table writes under load
+  // --------------------------------------------------------------------------
+  // A write waits for the register crossing both ways and for at most the
+  // four service operations queued ahead of it, which leave one every two
+  // cycles or faster, so it is answered in well under 100 cycles. The bound
+  // leaves ten times that.
+  localparam int WRITE_BOUND = 1000;
+
+  task automatic timed_command(input logic [3:0] op, input int way, input int s, input int index,
+                               input string load, output int took);
+    longint start;
+    bit     done;
+    string  name;
+    name  = (op == OP_WAY_WRITE) ? "WAY_WRITE" : "DESC_WRITE";
+    done  = 1'b0;
+    start = cycle;
+    fork
+      begin
+        run_command(op, way, s, index);
+        done = 1'b1;
+      end
+      begin
+        while (!done && cycle - start < WRITE_BOUND)
+          @(posedge core_clk);
+        if (!done) begin
+          fail($sformatf("%s of slice %0d index %0d %s: no answer in %0d core cycles",
+                         name, s, index, load, WRITE_BOUND));
+          finish_run();
+        end
+      end
+    join
+    took = int'(cycle - start);
+  endtask
+
+  // Invalid way entry and descriptor in DATA0 to DATA3
+  task automatic load_unused_entry();
+    reg_write(REG_DATA0, $urandom & 32'hFFFF_FFFD);
+    reg_write(REG_DATA0 + 6'h4, $urandom & 32'h7FFF_FFFF);
+    reg_write(REG_DATA0 + 6'h8, $urandom);
+    reg_write(REG_DATA0 + 6'hC, $urandom);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // write_busy_slice: table writes to a slice fed every cycle
+  // --------------------------------------------------------------------------
+  // Keys of one slice alone are offered every cycle, so it takes one every
+  // two cycles. Every result is OK and its completion follows 4 to 40 cycles
+  // later, in order, so the slice's service channel carries a decrement in
+  // every slot that nothing else takes.
+  task automatic test_write_busy_slice();
+    longint headers_before;
+    int     written_b[$];
+    int     written_w[$];
+    int     s;
+    int     b;
+    int     w;
+    int     took;
+    int     worst;
+
+    bring_up();
+    load_tables(8, 24);
+    load_unused_entry();
+    s             = int'($urandom_range(3));
+    gen_mode      = 2;
+    gen_slice     = s;
+    gen_error_pct = 0;
+    cpl_min       = 4;
+    cpl_max       = 40;
+    cpl_in_order  = 1'b1;
+    gen_left      = 1 << 30;
+    core_cycles(3000);
+
+    worst = 0;
+    for (int i = 0; i < 8; i++) begin
+      headers_before = hdr_count;
+      if (i % 4 == 3)
+        timed_command(OP_DESC_WRITE, 0, s, 200 + i, "with its slice loaded", took);
+      else begin
+        b = free_bucket(s, w);
+        timed_command(OP_WAY_WRITE, w, s, b, "with its slice loaded", took);
+        written_b.push_back(b);
+        written_w.push_back(w);
+      end
+      if (hdr_count - headers_before < took / 4)
+        fail($sformatf("testbench: %0d headers taken during a write of %0d cycles", hdr_count - headers_before, took));
+      if (took > worst)
+        worst = took;
+      core_cycles(int'($urandom_range(200, 1500)));
+    end
+    note($sformatf("table writes to loaded slice %0d answered in at most %0d cycles", s, worst));
+
+    stop_traffic_and_check();
+    foreach (written_b[i])
+      check_way(s, written_b[i], written_w[i]);
+    for (int i = 0; i < 8; i += 4)
+      check_desc(s, 203 + i);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // write_workload: table writes under the sustained workload
+  // --------------------------------------------------------------------------
+  // Balanced keys at one header a cycle, every result OK, and completions
+  // offered as soon as their results leave. Unused way entries of each slice
+  // in turn are written 20 to 220 cycles apart, first with res_ready high
+  // throughout and then after one pause of res_ready. The pause leaves
+  // results queued at the merge for as long as the load lasts, so the merge
+  // takes the slices in turn and each slice gets a decrement every fourth
+  // cycle.
+  task automatic test_write_workload();
+    longint headers_before;
+    int     written_s[$];
+    int     written_b[$];
+    int     written_w[$];
+    int     s;
+    int     b;
+    int     w;
+    int     took;
+    int     worst;
+
+    bring_up();
+    load_tables(12, 40);
+    load_unused_entry();
+    gen_mode      = 0;
+    gen_error_pct = 0;
+    cpl_min       = 0;
+    cpl_max       = 0;
+    gen_left      = 1 << 30;
+    core_cycles(1000);
+
+    worst = 0;
+    for (int i = 0; i < 32; i++) begin
+      if (i == 16) begin
+        res_ready_pct = 0;
+        core_cycles(int'($urandom_range(16, 40)));
+        res_ready_pct = 100;
+        core_cycles(100);
+      end
+      s = i % 4;
+      b = free_bucket(s, w);
+      headers_before = hdr_count;
+      timed_command(OP_WAY_WRITE, w, s, b, "under the workload", took);
+      if (hdr_count - headers_before < took / 2)
+        fail($sformatf("testbench: %0d headers taken during a write of %0d cycles", hdr_count - headers_before, took));
+      if (took > worst)
+        worst = took;
+      written_s.push_back(s);
+      written_b.push_back(b);
+      written_w.push_back(w);
+      core_cycles(int'($urandom_range(20, 220)));
+    end
+    note($sformatf("%0d table writes under the workload answered in at most %0d cycles", written_s.size(), worst));
+
+    stop_traffic_and_check();
+    foreach (written_s[i])
+      check_way(written_s[i], written_b[i], written_w[i]);
   endtask

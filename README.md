@@ -72,7 +72,7 @@ views, so every figure through a macro or a slice view is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, balanced keys | 1000 headers per 1000 cycles | 1000 | bench `+test=workload` |
-| Throughput, random keys | lose well under 1 in 1000 | **miss: 0.273 lost in 1000** by the dispatch model with the credit loop as built (Sacele-TMU models, section 5); the bench's 5,000-cycle window lost none (1000.0, resolution 0.2 in 1000) | `make -C model sizing`, bench `+test=random` |
+| Throughput, random keys | lose well under 1 in 1000 | **miss: 0.30 lost in 1000** (999.70 headers per 1000 cycles over 100,000 cycles); the dispatch model gives 0.273 for the six lookup credits on the credit loop as built, and 0.027 for seven (Sacele-TMU models, section 5) | bench `+test=random`, `make -C model sizing` |
 | Latency, header to result | at most 18 cycles | 15 | bench `+test=latency` |
 | Slice setup, slow corner with derates | met at sign-off | +5.8 ps (sign-off) | R14 |
 | Slice hold, fast corner with derates | met at sign-off | +4.5 ps (sign-off) | R14 |
