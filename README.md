@@ -49,9 +49,10 @@ design review's implementation findings (RV-1 to RV-10,
 `doc/design_review.rst`, section 3) list each fault with its fix and
 what is still open.
 
-The RTL proposed for freeze is that of commit e74c2d6, which gave the core
-reset a distribution register for each region of the die; the slice's RTL
-is unchanged since 27d7c0b. The outlines proposed with it are in the
+The RTL proposed for freeze is that of commit 9bbd1ed, whose register
+port lets no bus input sampled after a fabric reset's fall take effect
+and answers a table write once the service operations queued ahead of
+it have left; the slice's RTL is unchanged since 27d7c0b. The outlines proposed with it are in the
 specification (section 6).
 
 ## Targets and results
@@ -98,16 +99,21 @@ views, so every figure through a macro or a slice view is an estimate.
 | Clock slew | 40 ps | 30.4 ps at slice register pins, 25.4 ps at the top's register pins at the slow corner; sign-off's clocks check passes at both levels | R14, T59 |
 | Clock trunk below M5 (slice) / M6 (top) | zero | **76.85 um** (slice), **291.18 um** (top, 1,348 trunk nets) | R16, T59 (open) |
 
-Functional checks (commit e74c2d6 and later): `make test` passes, which is
+Functional checks (commit 75d4852): `make test` passes, which is
 `signoff run --only lock,design,bench,coverage,mutants` on the top (16
 bench items, coverage 100% of lines and 99.6% of branches, mutants 27 of
-30 and 18 of 20 in control logic) and the slice's own bench. The six
-cases of the second design review (DR-23 to DR-28) each have a directed
-test: three failed on the RTL before its fix and pass now, and three
-passed before and after. The Murphi models of the retirement protocol and
-of the count pipeline end with no error (`make model`, outside CI). The
-four-state reset simulation (`make xcheck`) and the scan shift simulations
-are in `make signoff`; their last results are in the release run below.
+30 and 18 of 20 in control logic) and the slice's own bench. Five mutants
+survive; none changes a port in functional mode, and each is listed with
+the reason in `runs/mutants.rst`. The register port's tests
+`fabric_reset_write` (a fabric reset at eleven points of a write's data
+phase), `write_busy_slice` and `write_workload` (table writes answered
+within 1,000 core cycles under load) fail on the register port of commit
+55e815e and pass on that of 9bbd1ed. The six cases of the second design
+review (DR-23 to DR-28) each have a directed test: three failed on the
+RTL before its fix and pass now, and three passed before and after. The
+Murphi models of the retirement protocol and of the count pipeline end
+with no error (`make model`, outside CI). The four-state reset simulation
+(`make xcheck`) and the scan shift simulations are in `make signoff`.
 `signoff run --early` passes on the placed slice and on the top netlist
 (CI).
 
