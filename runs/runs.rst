@@ -54,6 +54,7 @@ R14  tmu_slice   86.130 x 172.260   25,023  3,660.1   57.2%  +5.8    0         +
 R15  tmu_slice   86.130 x 172.260   25,023  3,660.1   57.2%  +5.8    0         +4.5     0         0        release.rst
 R16  tmu_slice   86.130 x 172.260   25,023  3,660.1   57.2%  +5.8    0         +4.5     0         0        top_t59.rst
 R17  tmu_slice   86.130 x 172.260   25,023  3,660.1   57.2%  +5.8    0         +4.5     0         0        top_t62.rst
+R18  tmu_slice   86.130 x 172.260   25,023  3,660.1   57.2%  +5.8    0         +4.5     0         0        top_t65.rst
 T1   sacele_tmu  305.748 x 397.440  43,508  6,734.8   58.8%  -752.3  -181,792  -18.5    not run   not run  top_first_placement.rst
 T2   sacele_tmu  305.748 x 397.440  --      --        --     --      --        --       not run   not run  top_first_placement.rst
 T3   sacele_tmu  300.348 x 390.420  52,861  7,986.4   60.0%  -489.8  -107,986  -18.0    not run   not run  top_pipelining.rst
@@ -117,6 +118,8 @@ T61  sacele_tmu  305.316 x 396.900  --      --        59.7%  0.0     0         -
 T62  sacele_tmu  305.316 x 396.900  58,927  8,690.1   59.7%  +5.8    0         -1.3     0         0        top_t62.rst
 T63  sacele_tmu  305.316 x 396.900  --      --        59.7%  +5.7    0         +6.0     0         0        top_t62.rst
 T64  sacele_tmu  305.316 x 396.900  58,974  8,695.7   59.7%  +5.7    0         +6.0     0         0        top_t62.rst
+T65  sacele_tmu  305.316 x 396.900  59,346  8,766.4   59.7%  +6.2    0         -0.5     0         402      top_t65.rst
+T66  sacele_tmu  305.316 x 396.900  59,346  8,766.4   59.7%  +6.2    0         -0.5     0         0        top_t65.rst
 ===  ==========  =================  ======  ========  =====  ======  ========  =======  ========  =======  =======================
 
 Cells exclude taps and macros. Area is standard-cell area. S6 is S5 with
@@ -213,7 +216,7 @@ fast corner's derates alone, as sign-off reads it), and T49 a trial tree
 stage on T48's placement, at the end of its global route stage (hold is
 the last line of that stage's repair under the fast corner's derates).
 T50 is T48 after the ECO stage of commit 5e4a330 (extracted). T51 (stock tree, commit 6908c36), T52 (the planned trunk on T51's placement) and T53 (commit 8570968, the trunk as the tree stage, from synthesis) carry their figures at the end of the global route stage, T53 at the end of its detailed route (extracted), setup and hold at the slow corner's derates.
-T54 is the top of ``make signoff`` of commit 919715a from a clean checkout, T55 its global route taken through the trunk guide step of commit 08d7f37 and routed on four threads, and T56 its tree-repaired database taken through a global route with a 20% slew margin (not merged) and routed on six threads; each carries its figures at the end of its detailed route (extracted), setup and hold at the slow corner's derates, utilization at placement. T54's and T55's ECO stages failed on setup (-44.6 and -44.0 ps; ``top_t54.rst``, sections 4 and 6). T57 is T55 through the ECO stage of commit 23b2dd5 (Vt swap on routed parasitics) and the final stage, with the final stage's figures. T58 is T55 through the ECO stage of commit 9c98c16 (hold repaired at the slow corner too) and the final stage, with the final stage's figures. That stage read its constraints before the parasitics, so its port delays rest on the clock arrival without them. Its hold figure (-7.6 ps) is not sign-off's, which read +13.0 ps at the slow corner on the same database. T59 is the top of ``make signoff`` of commit 4de6de7 from a clean checkout (slice R16; that commit was lost with its machine before it landed, and its content is in commit 55d21fd, which adds the slew passes and the setup swap's bound in ps), with its final stage's figures; its sign-off run read setup -0.27 ps and hold +0.8 ps fast and +7.6 ps slow. T60 and T61 are T58's and T59's ECO databases taken through two passes of the second slew repair (``eco_slew.tcl``), with that script's figures (hold at the slow corner). T62 is the top of ``make signoff`` of commit 4716a23 from a clean checkout (slice R17), with its sign-off run's setup and hold (fast). T63 is T62's ECO database through the slew and hold passes of commit cf00060, and T64 that database through the final stage and the top's sign-off run, with sign-off's figures (``top_t62.rst``).
+T54 is the top of ``make signoff`` of commit 919715a from a clean checkout, T55 its global route taken through the trunk guide step of commit 08d7f37 and routed on four threads, and T56 its tree-repaired database taken through a global route with a 20% slew margin (not merged) and routed on six threads; each carries its figures at the end of its detailed route (extracted), setup and hold at the slow corner's derates, utilization at placement. T54's and T55's ECO stages failed on setup (-44.6 and -44.0 ps; ``top_t54.rst``, sections 4 and 6). T57 is T55 through the ECO stage of commit 23b2dd5 (Vt swap on routed parasitics) and the final stage, with the final stage's figures. T58 is T55 through the ECO stage of commit 9c98c16 (hold repaired at the slow corner too) and the final stage, with the final stage's figures. That stage read its constraints before the parasitics, so its port delays rest on the clock arrival without them. Its hold figure (-7.6 ps) is not sign-off's, which read +13.0 ps at the slow corner on the same database. T59 is the top of ``make signoff`` of commit 4de6de7 from a clean checkout (slice R16; that commit was lost with its machine before it landed, and its content is in commit 55d21fd, which adds the slew passes and the setup swap's bound in ps), with its final stage's figures; its sign-off run read setup -0.27 ps and hold +0.8 ps fast and +7.6 ps slow. T60 and T61 are T58's and T59's ECO databases taken through two passes of the second slew repair (``eco_slew.tcl``), with that script's figures (hold at the slow corner). T62 is the top of ``make signoff`` of commit 4716a23 from a clean checkout (slice R17), with its sign-off run's setup and hold (fast). T63 is T62's ECO database through the slew and hold passes of commit cf00060, and T64 that database through the final stage and the top's sign-off run, with sign-off's figures (``top_t62.rst``). R18 and T65 are the slice and the top of ``make signoff`` of commit 9bbd1ed (the register port's fix), stopped in the first slew pass of the top's ECO stage; T65 carries the ECO stage's figures after its Vt swap (setup slow, hold fast) and the 402 router markers of that pass at the stop. T66 is T65's ECO database after the Vt swap through the final stage and the top's sign-off run, with sign-off's figures (``top_t65.rst``).
 The trials of a planned clock trunk are in ``top_clock_trunk.rst``. The earlier runs carry their figures after the
 tree and its repair, setup at the slow corner alone and hold under both
 derate sets, except T27, whose figures are those of its tree stage, and

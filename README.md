@@ -11,31 +11,32 @@ closed on ASAP7 at end of life (SS, 0.63 V, 100 C, long-life derates). It
 has two levels: `tmu_slice`, hardened once and placed four times, and the
 top `sacele_tmu`, with 27 SRAM macros in all.
 
-![Routed top of T64 (T62's route with the slew and hold passes of commit cf00060): the four slices in a 2x2 array, the top's M7 over the east macros](runs/top_t64_final.png)
+![Routed top of T66 (T65's ECO database through the final stage): the four slices in a 2x2 array, the top's M7 over the east macros](runs/top_t66_final.png)
 
 ![Routed slice, run R14](runs/tmu_slice_routed.png)
 
-The design is **not signed off**. Latest runs (`runs/top_t62.rst`):
-`make signoff` of commit 4716a23 from a clean checkout on twelve
-threads (T62, slice R17) ran to its end in 233 minutes. The slice signed
-off (SIGNOFF PASS, 30 passed; setup +5.8 ps, hold +4.5 ps). The top's
-sign-off ended SIGNOFF OPEN (27 passed): setup now passes (+5.8 ps), but
-hold misses by 1.3 ps at the fast corner on two scan hops in the
-serializer and 23 pins exceed the slew limit at the slow corner (worst
-177 ps), on nets routed far longer than their bounding box in the east
-strip. Commit cf00060 changes the slew passes of the ECO stage (a
-buffer halfway to the far loads, hold repaired on the routed parasitics,
-only edited nets routed again). On T62's ECO database they gave 0 slew
-misses and hold +6.0 ps fast (T63). That database's sign-off run (T64,
-final stage and `make signoff-top` in a copy of T62's build folder, not
-one `make signoff`) passed every timing and slew item (setup +5.7 ps,
-hold +6.0 ps); it failed only on the two pending rows that no longer had
-a miss under them, removed since, and the record item, open until a
-passing run writes `runs/signoff.csv`. A `make signoff` of this commit
-has not been run. The project's trunk reports (288.9 um at the top, 76.85
-um in the slice), flat timing (setup -9.2 ps, hold -5.2 ps fast, skew
-126.3 ps over both levels) and wire budget still fail. The sections
-below still give T59's figures where they are not named as T62 to T64.
+The design is **not signed off**. Latest runs (`runs/top_t65.rst`):
+commit 9bbd1ed fixes two faults of the register port (a fabric reset in
+a write's data phase could run the word carried on the bus after it, and
+a table write could wait for as long as decrements kept a service credit
+out) and times `fabric_rst_n` with the port's 1.25 ns. `make signoff` of
+that commit from a clean checkout on twelve threads (T65, slice R18) was
+stopped after 238 minutes in the first slew pass of the top's ECO stage,
+whose route of 244 edited nets still had 402 router markers. The slice
+signed off (SIGNOFF PASS, 30 passed; setup +5.8 ps, hold +4.5 ps). T66
+is T65's ECO database as its Vt swap left it, taken through the final
+stage and the top's sign-off run in a copy of T65's build folder (not
+one `make signoff`). Its sign-off ended SIGNOFF FAIL: setup passes, but
+hold misses by 0.5 ps at the fast corner on one serializer scan hop and
+173 pins exceed the slew limit at the slow corner (worst 208.5 ps);
+those two items are now pending rows. The bench with the register port's
+new tests, coverage, mutants, equivalence, gate-level simulation,
+crossings, LVS, DRC and the grid pass there. The project's trunk report
+(394.86 um at the top, 76.85 um in the slice), flat timing (setup -15.8
+ps, hold -6.3 ps fast, skew 150.6 ps over both levels) and wire budget
+(-27.0 ps) fail. The sections below give T59 to T64's figures where they
+are not named as T65 or T66; T62 to T64 are the top of commit 4716a23,
+before the register port's fix.
 
 Commit 4de6de7 was made on a machine that was shut down before it
 reached the main history; its content landed in commit 55d21fd, which
@@ -58,14 +59,14 @@ specification (section 6).
 ## Targets and results
 
 Each figure names the run that made it (run table in `runs/runs.rst`).
-The functional figures are from commit e74c2d6. The slice's figures are
+The functional figures are from commit 75d4852. The slice's figures are
 from R14, the slice flow of commit 98fc776, which is unchanged at this
-README's commit (R16, the slice of `make signoff` of commit 4de6de7,
-repeats them), and from R13 (commit b529eb5) where named. The top's are
-from T59, the top of `make signoff` of commit 4de6de7 from a clean
-checkout (`runs/top_t59.rst`), and from earlier runs where named. The
-top's flow of this README's commit differs from 4de6de7's in its ECO
-stage (section 3 above). Placement figures use ideal clocks, figures
+README's commit (R16 to R18, the slices of `make signoff` of commits
+4de6de7, 4716a23 and 9bbd1ed, repeat them), and from R13 (commit
+b529eb5) where named. The top's are from T65, the top of `make signoff`
+of commit 9bbd1ed, and T66, its ECO database through the final stage and
+sign-off (`runs/top_t65.rst`), and from earlier runs where named. The
+top's flow is unchanged from 9bbd1ed at this README's commit. Placement figures use ideal clocks, figures
 after the tree propagated clocks on placement parasitics, and routed
 figures extracted parasitics. The macros have typical-only timing
 views, so every figure through a macro or a slice view is an estimate.
@@ -75,29 +76,30 @@ views, so every figure through a macro or a slice view is an estimate.
 | Throughput, balanced keys | 1000 headers per 1000 cycles | 1000 | bench `+test=workload` |
 | Throughput, random keys | lose well under 1 in 1000 | **miss: 0.30 lost in 1000** (999.70 headers per 1000 cycles over 100,000 cycles); the dispatch model gives 0.273 for the six lookup credits on the credit loop as built, and 0.027 for seven (Sacele-TMU models, section 5) | bench `+test=random`, `make -C model sizing` |
 | Latency, header to result | at most 18 cycles | 15 | bench `+test=latency` |
+| Register port inputs, `fabric_rst_n` among them | 1.25 ns of the fabric_clk cycle | met: `fabric_rst_n` setup +833 ps at the slow corner at sign-off | T66 |
 | Slice setup, slow corner with derates | met at sign-off | +5.8 ps (sign-off) | R14 |
 | Slice hold, fast corner with derates | met at sign-off | +4.5 ps (sign-off) | R14 |
 | Slice equivalence, gate-level simulation | pass | pass | R14 |
 | Slice DRC, LVS, router check | clean | pass (DRC deck, LVS, the router's checker run afresh) | R14 sign-off |
 | Slice slew | 90 ps | pass (R11 had 6 clock leaf buffer inputs up to 104.1 ps, before wide leaf nets were split) | R14 |
 | Slice static IR drop | 0.5% | 0.47% | R14 sign-off |
-| Top setup, slow corner with derates | within 48 ps of 960 ps at placement; met at sign-off | +2.6 ps at placement (T32); **-0.27 ps** at sign-off on one endpoint (`res_ready` into the output queue's count); the ECO stage's setup swap with its bound in ps gives +5.3 ps on T59's ECO database | T32, T59 (open) |
-| Top hold, fast corner with derates | met at sign-off | +0.8 ps fast, +13.8 ps typical and +7.6 ps slow at sign-off, in both modes | T59 |
-| Top routing | no overflow, clean detailed route | no overflow at global route, no marker after the detailed route and after the ECO stage's full reroute; sign-off's routing check, DRC deck and LVS pass | T59 |
-| Top slew | 90 ps | **118 pins** over at the slow corner at sign-off (33 typical, 18 fast; worst 215.9 ps), 1,361 before the ECO stage; the second slew repair (not yet in a `make signoff`) left 6 on T58's database | T59, T60 (open) |
+| Top setup, slow corner with derates | within 48 ps of 960 ps at placement; met at sign-off | -1.7 ps at placement (T65); +6.2 ps at sign-off, in both modes | T65, T66 |
+| Top hold, fast corner with derates | met at sign-off | **-0.5 ps** fast on one serializer scan hop, +8.8 ps typical and +6.5 ps slow at sign-off | T66 (open) |
+| Top routing | no overflow, clean detailed route | no overflow at global route, no marker after the detailed route and after the ECO stage's full reroute; sign-off's routing check, DRC deck and LVS pass | T65, T66 |
+| Top slew | 90 ps | **173 pins** over at the slow corner at sign-off (75 typical, 59 fast; worst 208.5 ps), 1,666 before the ECO stage; the slew passes did not finish in T65 | T66 (open) |
 | Top static IR drop | 2.5% | 1.71% at sign-off (static, fed at the 14 M9 pin shapes of each supply) | T59 |
-| Flat timing across the hierarchy | met | **setup -10.7 ps** (functional mode, slow corner), **hold -9.3 ps** at the fast corner, **core_clk skew 117.8 ps** over both levels' registers | T59 (open) |
+| Flat timing across the hierarchy | met | **setup -15.8 ps** (functional mode, slow corner), **hold -6.3 ps** at the fast corner, **core_clk skew 150.6 ps** over both levels' registers | T66 (open) |
 | Slice utilization | 56% | 54.5% placed, 57.2% routed (target scripts: 56% within 1.5) | R14 |
 | Slice outline | 2:1 | 172.26 x 86.13 um (2.000) | R13 |
 | Top outline | 1.3:1 | 396.90 x 305.316 um (1.300) | T30 |
 | Channels between slices | at most 10 um | 9.97 um and 9.99 um (floorplan target script, all 8 top targets pass) | T32 placement |
-| SLVT share | at most 32% of cells | 2.0% (slice clock buffers), 4.6% (top: clock buffers and the ECO stage's swaps) | R14, T59 |
-| Hold buffers | under 10% of cell area | 5.7% (slice), 2.8% (top) | R14, T59 |
+| SLVT share | at most 32% of cells | 2.0% (slice clock buffers), 4.6% (top: clock buffers and the ECO stage's swaps) | R14, T66 |
+| Hold buffers | under 10% of cell area | 5.7% (slice), 2.9% (top) | R14, T66 |
 | Slice insertion delay, slow, derated | 235 ps share underated (about 262 derated) | 192.9 to 230.4 ps at the registers (R13); 262.1 ps latest in the routed targets script (R14) | R13, R14 |
-| Top insertion delay, slow, derated | at most 590 ps | 503.8 to 562.0 ps at the top's registers (routed targets script) | T59 |
-| Clock skew | 100 ps per domain | 45.8 ps (slice); at the top 58.2 ps over its own core_clk registers (routed targets script), **117.8 ps** over both levels' registers (flat timing) | R14, T59 (open) |
+| Top insertion delay, slow, derated | at most 590 ps | 500.4 to 588.2 ps at the top's registers (routed targets script) | T66 |
+| Clock skew | 100 ps per domain | 45.8 ps (slice); at the top 87.8 ps over its own core_clk registers (routed targets script), **150.6 ps** over both levels' registers (flat timing) | R14, T66 (open) |
 | Clock slew | 40 ps | 30.4 ps at slice register pins, 25.4 ps at the top's register pins at the slow corner; sign-off's clocks check passes at both levels | R14, T59 |
-| Clock trunk below M5 (slice) / M6 (top) | zero | **76.85 um** (slice), **291.18 um** (top, 1,348 trunk nets) | R16, T59 (open) |
+| Clock trunk below M5 (slice) / M6 (top) | zero | **76.85 um** (slice), **394.86 um** (top, 1,167 trunk nets) | R18, T66 (open) |
 
 Functional checks (commit 75d4852): `make test` passes, which is
 `signoff run --only lock,design,bench,coverage,mutants` on the top (16
@@ -117,13 +119,13 @@ with no error (`make model`, outside CI). The four-state reset simulation
 `signoff run --early` passes on the placed slice and on the top netlist
 (CI).
 
-`make signoff` from a clean checkout was last run on commit 4de6de7, on
-twelve threads (`runs/release.rst`, section 6; slice R16, top T59). It
-ran to its end in 236 minutes: the slice's sign-off run ended after 58
-minutes, the top's flow after 160 and its sign-off run after 226, with
-the results above. The four-state reset and scan shift simulations, the
-routed targets of both levels and the hand-off checks pass; both trunk
-reports, flat timing and the wire budget fail.
+`make signoff` from a clean checkout last ran to its end on commit
+4716a23 (T62, 233 minutes, `runs/top_t62.rst`). On commit 9bbd1ed (T65)
+it was stopped after 238 minutes, in the top's ECO stage: the slice's
+sign-off run and checks had ended after 55 minutes and the top's flow
+had reached its slew passes. T66's top checks: the routed targets, the
+scan shift simulation and the hand-off checks pass; the trunk report,
+flat timing and the wire budget fail.
 
 Power at one header a cycle (`make power` on the final databases of
 `make signoff` of commit 15fc71b, `runs/power.rst`) is 134.8 mW at the
@@ -159,24 +161,27 @@ handoff-check`; the slice's views committed under `views/` with
 `[[rebuilt]]` entries, `runs/handoff_views.rst`), and the power of both
 levels by unit group (`make power`).
 
-Open, each in `signoff/pending` with its figure (T59, `make signoff`
-of commit 4de6de7, unless named):
+Open, each in `signoff/pending` with its figure (T65 and T66, the top
+of commit 9bbd1ed, `runs/top_t65.rst`, unless named):
 
-- Top setup at sign-off: -0.27 ps on one endpoint (`res_ready` into the
-  output queue's count). The ECO stage's setup swap stopped at zero
-  slack because of a unit fault, fixed since; not yet through `make
-  signoff`.
-- Top slew: 118 pins over the limit at the slow corner. The second slew
-  repair leaves 6 (T60) and 19 (T61) on nets whose routed wire sets the
-  slew, mostly in the east strip's crowded rows.
+- Top hold at sign-off: -0.5 ps at the fast corner on one serializer
+  scan hop (T66), and top slew: 173 pins over the limit at the slow
+  corner. The ECO stage's slew passes, which repair both on the routed
+  parasitics, did not finish in T65 (402 router markers on 244 edited
+  nets at the stop); on the layout of commit 4716a23 they left 0 misses
+  and hold +6.0 ps (T63, T64).
+- `make signoff` of one commit has not run to its end since the register
+  port's fix (T65 was stopped after 238 minutes).
 - The ECO stage routes every net again rather than only the nets it
   edited.
-- Flat timing across both levels: setup -10.7 ps, hold -9.3 ps at the
-  fast corner, core_clk skew 117.8 ps over both levels' registers (the
-  top's own skew, 58.2 ps, passes).
-- The wire budget: slice 1's result words, -38.4 ps (RV-3).
-- Trunk wire below the trunk layers: 291.18 um at the top, 76.85 um in
+- Flat timing across both levels: setup -15.8 ps, hold -6.3 ps at the
+  fast corner, core_clk skew 150.6 ps over both levels' registers (the
+  top's own skew, 87.8 ps, passes).
+- The wire budget: slice 1's result words, -27.0 ps (RV-3).
+- Trunk wire below the trunk layers: 394.86 um at the top, 76.85 um in
   the slice.
+- Throughput with random keys: 0.30 headers lost in 1000 against well
+  under one (six lookup credits; the model gives seven for the target).
 - `runs/signoff.csv` has no row for the top, which needs a passing run.
 - The top's hand-off views are not committed, and release 1.0 has not
   been made: both wait for a top that signs off.
